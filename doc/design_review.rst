@@ -1,0 +1,156 @@
+.. =============================================================================
+.. design_review.rst    Review findings on the Acrux-DAS specification
+.. =============================================================================
+
+###########################
+Acrux-DAS Design Review
+###########################
+
+=============
+1 Findings
+=============
+
+The specification was reviewed against the block's targets by working concrete
+cases through it. Each finding below gives the failing case, its severity, the
+fix or the reason for none, and the testbench run or check that covers it.
+Findings S1 to S4 come from a second review of the fixed specification. Run
+names are those of the Acrux-DAS Specification, section 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 35 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Point 15 of a job misses and nothing cancels it in stage 3, so its channel
+       cycles read outside the window and the job's result leaves wrong. Its slot
+       is freed 16 cycles later while still queued, and the service replays
+       another query. In the service a missed point is added twice.
+     - high
+     - The registered miss cancels the missed point in stages 2 and 3 and its
+       remaining channel cycles, in pass and service. A slot is released 16
+       cycles after its point 15 passes the hit check.
+     - misses
+   * - R2
+     - Two diverted jobs each hold four of the eight reserved FIFO beats, which
+       never arrive. The next job waits forever and the pass never ends.
+     - high
+     - The freeze cycle that queues a job returns its four credits, and the
+       replay reserves them again at point 0.
+     - misses
+   * - R3
+     - The freeze holds the res\_ port register while the consumer takes the
+       beat, so it is taken twice. A registered res_ready or axi_arready
+       duplicates a beat or an AR request, and a frozen list port loses a
+       descriptor beat.
+     - high
+     - The freeze covers only the issue pipeline, weight unit, read capture,
+       lanes and FIFO write side. arready and res_ready enable their output
+       registers in the same cycle (480 and 385 ps, registers at the pins). The
+       descriptor input and R capture have two-entry skid buffers.
+     - handshake
+   * - R4
+     - At the end of a frame the lane gates close once the scheduler idles, while
+       the last point's later channel cycles and the BF16 output are in flight, so
+       the last result is stranded. Gate enables reset to closed, so gated
+       flip-flops miss their synchronous reset.
+     - high
+     - Each root-gate request is the scheduler's look-ahead or the unit's own
+       occupancy. The output stage is on the free clock. Enable flip-flops reset
+       to open.
+     - workload (idle tail, every result checked), testbench on netlists
+   * - R5
+     - desc_ready stays 1 until the edge after rst_n falls, so the producer
+       completes a beat that the reset clears.
+     - medium
+     - Valid and ready outputs are gated by the synchronized core reset, a
+       register output, so no port completes a transfer while the logic behind
+       it is in reset (see S1).
+     - reset_core, reset_apb
+   * - R6
+     - A point on an integer position has weight factors 65,536, 0, 0 and 0. The
+       zero product beside a 2^40 feature sets the alignment, the only nonzero
+       product is shifted out, and 1.0 becomes 0.
+     - high
+     - The weight unit normalizes each corner weight and flags zero weights. The
+       lanes align to the largest exponent among nonzero products.
+     - arith
+   * - R7
+     - Features +1.0, -1.0 and 2^-40 at corner weights of 1/4 sum exactly to
+       2^-42, but the window keeps only a sticky bit of the third term and gives
+       2^-36. Flushing subnormal inputs made products inexact.
+     - medium
+     - The result is defined as the windowed fused sum, with its width derived
+       and the cases where it differs from the exact sum rounded once listed.
+       Subnormal inputs and results follow IEEE 754.
+     - arith
+   * - R8
+     - With 3 queries per group and a 100-cycle round trip the window fill takes
+       about 642 cycles against 384 of compute. At eight lanes a 200-cycle round
+       trip exceeds the fill window.
+     - medium
+     - The specification states the group size and round trip for which 128
+       cycles per head hold, and the outstanding limit is raised (see S4). The
+       condition at eight lanes is checked before LANES = 8 is chosen.
+     - workload, groups6
+   * - R9
+     - At eight lanes every bank is read in every cycle. The word read in the
+       cycle before a freeze arrives in the frozen cycle, is not captured, and is
+       replaced by the missed point's word.
+     - high
+     - In the freeze cycle the SRAMs are driven from a shadow copy of the
+       previous cycle's address and chip enable.
+     - bench-lanes
+   * - R10
+     - The cell ceiling of 100,000 lets synthesis reach 150,000 cells.
+     - medium
+     - Not adopted. The setting is a ceiling against a runaway netlist, twice
+       the estimate because synthesis settings alone move the count by half.
+       LANES is set to come nearest 50,000 and the count is reported.
+     - cell count of every synthesis
+   * - R11
+     - A goal of 528 lane-cycles allows 132 cycles per head, 3% above the 128
+       that the schedule gives with no bubble per group.
+     - medium
+     - The goal is 512 lane-cycles, measured over whole groups after the first
+       window fill.
+     - workload (head_cycles)
+   * - R12
+     - The catch-all port load bound scan_out and, in shift mode, every non-AXI
+       output to 5 fF against the planned 10 fF.
+     - medium
+     - The catch-all load is 10 fF.
+     - sign-off timing check of the constraints
+   * - S1
+     - rst_n asserted asynchronously at its synchronizer reaches synchronous
+       logic through the reset tree on untimed paths, and flip-flops leave the
+       reset state at different edges.
+     - high
+     - Both resets are synchronized on assertion as well as on release.
+     - reset_core, reset_apb
+   * - S2
+     - After rst_n alone the descriptors of the interrupted group ran without
+       configuration, and configuration writes were refused while they ran, so
+       software was locked out.
+     - high
+     - CTRL.ENABLE resets to 0 and gates desc_ready. After ENABLE is set the
+       stream realigns at the next group header and sets DESC_ERROR.
+     - reset_core
+   * - S3
+     - A large finite offset wraps the 16.8 position back into the image, so a
+       point far outside the map samples a pixel inside it.
+     - medium
+     - Offsets are converted with saturation to [-16384, 16384) pixels and the
+       position is 24 bits wide, so a saturated point lies outside every map.
+     - edges
+   * - S4
+     - With every window row split at a 4 KB boundary, 16 outstanding bursts hold
+       only half the data in flight, and six-query groups at a 200-cycle round
+       trip miss 128 cycles per head.
+     - high
+     - Up to 32 bursts are outstanding, limited to 256 beats.
+     - groups6
