@@ -328,8 +328,9 @@ presetn alone    The core runs on and keeps its registers. The bridge is cleared
 A transfer that completed at an edge before the core entered reset is lost with
 the reset. No port completes a transfer while the logic behind it is in reset,
 because the valid and ready outputs are gated by the core reset, which is itself
-a register output. res_data, res_tag, res_head, res_last, axi_araddr and
-axi_arlen hold no defined value while their valid is 0.
+a register output. res_last is 0 from the first edge in reset until the first
+beat. res_data, res_tag, res_head, axi_araddr and axi_arlen hold no defined value
+while their valid is 0.
 
 After rst_n the producer may be in the middle of a group. Software restores the
 configuration and sets ENABLE, and the stream realigns at the next group header

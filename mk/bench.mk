@@ -1,12 +1,12 @@
 # ==============================================================================
-# bench.mk    Testbench runs at two and eight lanes
+# bench.mk    Testbench runs at four and eight lanes
 # ==============================================================================
 
 # Sign-off runs the bench at the configured LANES only. This target builds it
 # again with DAS_LANES set and runs every plusargs entry of design.json.
 
 PYTHON         ?= python3
-BENCH_LANES    ?= 2 8
+BENCH_LANES    ?= 4 8
 BENCH_DIR      ?= build/bench
 BENCH_DESIGN   := import json; d = json.load(open("design.json"))
 BENCH_RTL       = $(shell $(PYTHON) -c '$(BENCH_DESIGN); print(*d["files"])')

@@ -607,12 +607,19 @@ def case_edges():
             stream.query(next(tags), ref_x, ref_y, points)
 
     # Saturated points with Inf and zero attention weights
-    stream.group(1, 2, 64, 64)
+    stream.group(1, 3, 64, 64)
     for attention in (BF16_POS_INF, 0):
         points = [(random_offset(rng), random_offset(rng), attention) for _ in range(model.POINTS)]
         points[6] = (BF16_NEG_INF, BF16_POS_INF, attention)
         points[11] = (bf16(-16384), bf16(16384), attention)
         stream.query(next(tags), 64 << 8, 64 << 8, points)
+
+    # Points far left of the map on rows inside it, so that the refilled
+    # window lies wholly left of column 0 and no pixel of it is read
+    points = [(random_offset(rng), random_offset(rng), random_attention(rng)) for _ in range(model.POINTS)]
+    points[3] = (bf16(-100), bf16(0), random_attention(rng))
+    points[9] = (bf16(-16384), bf16(1.5), random_attention(rng))
+    stream.query(next(tags), 64 << 8, 64 << 8, points)
 
     def expect(stats):
         assert stats.refills > 0

@@ -145,6 +145,13 @@ module das_out
       res_data <= fifo_data[read_pointer[POINTER_BITS-1:0]];
       res_tag  <= fifo_tag[read_pointer[POINTER_BITS-1:0]];
       res_head <= fifo_head[read_pointer[POINTER_BITS-1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_last <= 1'b0;
+    end else if (fifo_read) begin
       res_last <= fifo_last[read_pointer[POINTER_BITS-1:0]];
     end
   end

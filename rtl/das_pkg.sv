@@ -6,7 +6,7 @@ package das_pkg;
 
   // Sizing
 `ifndef DAS_LANES
-`define DAS_LANES 4
+`define DAS_LANES 2
 `endif
   parameter int LANES          = `DAS_LANES;
   parameter int CHANNELS       = 32;

@@ -1084,6 +1084,12 @@ module acrux_das_tb;
     apb_expect(config_address(31), 32'd5, "WIN_MARGIN[3]");
     apb_write(config_address(31), regs_value(config_address(31)));
 
+    // Reads of the configuration stay allowed while ENABLE is 1
+    set_enable(1'b1);
+    for (int i = 0; i < regs_total; i++)
+      apb_expect(regs_lines[i][43:32], regs_lines[i][31:0] & config_mask(regs_lines[i][43:32]), "configuration read while enabled");
+    set_enable(1'b0);
+
     // A type 00 beat after ENABLE sets DESC_ERROR
     desc_lines[desc_total] = 64'h0000_0000_0000_0001;
     desc_total++;
