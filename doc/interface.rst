@@ -409,9 +409,10 @@ Reset and transfers                     No transfer completes while the logic be
 8 Throughput
 ================
 
-At four lanes a job takes 128 cycles when no point misses, and the block sustains
-one job per 128 cycles per head (512 lane-cycles at any LANES) for groups of at
-least six queries with an AXI round trip of up to 200 cycles, windows that cross
-4 KB boundaries included. The derivation and the group sizes at two and eight
+At the configured two lanes a job takes 256 cycles when no point misses, and the
+block sustains one job per 256 cycles (512 lane-cycles, which is also the figure
+at four and eight lanes) for groups of at least three queries with an AXI round
+trip of up to 200 cycles, windows that cross 4 KB boundaries included. At four
+lanes the same holds for groups of at least six queries. The derivation and the group sizes at two and eight
 lanes are given in the Acrux-DAS Specification, section 7. Smaller groups or
 longer round trips leave gaps between groups while the next window is filled.

@@ -56,10 +56,13 @@ u_fm4 to u_fm7 fakeram_256x128  buffer 1, banks 0 to 3
 ============== ================ ==============================================
 
 The size is set by LANES in das_pkg (macro ``DAS_LANES``), which can be 2, 4 or
-8. A point then takes CYCLES_PER_PT = 32 / LANES cycles. Four lanes are planned.
-After the first synthesis LANES is set to the supported value whose cell count
-is nearest 50,000, and eight lanes are chosen only if the group sizes of the SoC
-meet the condition of section 7. LANES must not exceed 8, because the freeze of
+8. A point then takes CYCLES_PER_PT = 32 / LANES cycles. Four lanes were
+planned. After the first synthesis LANES is set to the supported value whose
+cell count is nearest 50,000, and eight lanes are chosen only if the group sizes
+of the SoC meet the condition of section 7. The first synthesis gave about
+90,000 cells at four lanes and 65,400 at two, so LANES is 2. A job then takes
+256 cycles and a head 512 lane-cycles, the same work per lane as 128 cycles at
+four lanes. LANES must not exceed 8, because the freeze of
 section 6 needs at least four cycles per point.
 
 ===================================
@@ -525,9 +528,10 @@ REFILL_COUNT counts completed refills.
 7 Throughput
 =============
 
-At four lanes a job takes 16 * 8 = 128 cycles of issue. The figure holds for a
-group of Q queries when the next group's window is filled within the Q * 128
-cycles of the current pass and no point misses. The output does not limit it
+A job takes 16 * 32 / LANES cycles of issue, 256 at the chosen two lanes and 128
+at four. The figure holds for a group of Q queries when the next group's window
+is filled within the Q * 16 * 32 / LANES cycles of the current pass and no point
+misses. The output does not limit it
 while res_ready is 1, because a job's four beats leave about 20 cycles after its
 last token, long before its credits are needed again two jobs later.
 
@@ -561,8 +565,9 @@ LANES  Cycles per job Q at R = 100   Q at R = 200
 8      64             11             12
 ====== ============== ============== ==============
 
-At four lanes, 128 cycles per head therefore hold for groups of at least six
-queries with a round trip of up to 200 cycles, windows crossing 4 KB boundaries
+At two lanes, 256 cycles per head therefore hold for groups of at least three
+queries, and at four lanes 128 cycles for groups of at least six, with a round
+trip of up to 200 cycles, windows crossing 4 KB boundaries
 included. The descriptor list does not limit it, because list reads take at most
 17 of every 64 cycles (at eight lanes), which leaves room for the 17 beats that
 a job needs in its 64 or more cycles. Misses add the service time of section 6.

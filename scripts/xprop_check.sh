@@ -1,16 +1,15 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# xprop_check.sh    Four-state reset check of the RTL in Icarus
+# xprop_check.sh    Four-state reset check of the design in Icarus
 # ==============================================================================
 #
 # Usage: scripts/xprop_check.sh [RTL_DIR]
-# RTL_DIR defaults to rtl/. LANES selects the lane count (default 4).
+# RTL_DIR defaults to rtl/. LANES selects the lane count (default: das_pkg's).
 
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
-lanes=${LANES:-4}
 out=$root/build/xprop
 log=$out/xprop.log
 
@@ -20,45 +19,49 @@ fail() {
 }
 
 # Tools and kit models
-command -v iverilog > /dev/null || fail "iverilog not found"
-command -v vvp > /dev/null || fail "vvp not found"
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
-kit=$FLOW_HOME/platforms/asap7/verilog
-models=(
-  "$kit/fakeram_256x128.v"
-  "$kit/fakeram_256x64.v"
-  "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-)
-for model in "${models[@]}"; do
-  [ -f "$model" ] || fail "missing model $model"
+for tool in yosys iverilog vvp python3; do
+  command -v $tool > /dev/null || fail "$tool not found"
 done
-
-# The package goes first, the rest of the RTL in name order
-[ -f "$rtl/das_pkg.sv" ] || fail "no das_pkg.sv in $rtl"
-sources=("$rtl/das_pkg.sv")
-for file in "$rtl"/*.sv; do
-  [ "$file" = "$rtl/das_pkg.sv" ] || sources+=("$file")
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+kit=$FLOW_HOME/platforms/asap7
+cells=$kit/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+seq_lib=$(ls $kit/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_*.lib 2> /dev/null | head -n 1)
+for file in "$kit/verilog/fakeram_256x128.v" "$kit/verilog/fakeram_256x64.v" "$cells" "$seq_lib"; do
+  [ -f "$file" ] || fail "missing kit file $file"
 done
 
 mkdir -p "$out"
+defines=""
+[ -n "${LANES:-}" ] && defines="-D DAS_LANES=$LANES"
 
-# Icarus cannot parse the edge-sensitive full path in the memory models'
-# specify blocks, so the models are read without them. Their timing checks
-# carry zero limits and take no part in this check.
-for model in "${models[@]:0:2}"; do
-  sed '/^ *specify/,/^ *endspecify/d' "$model" > "$out/$(basename "$model")"
+# Icarus cannot read the memory models' edge-sensitive specify paths, and
+# several SystemVerilog forms of the RTL (fields of arrays of structs, array
+# assignments). Yosys therefore elaborates the RTL into a flat netlist of its
+# own gates and flip-flops first, which keeps every X of the reset state.
+for ram in fakeram_256x128 fakeram_256x64; do
+  sed '/^ *specify/,/^ *endspecify/d' "$kit/verilog/$ram.v" > "$out/$ram.v"
 done
-models=("$out/fakeram_256x128.v" "$out/fakeram_256x64.v" "${models[2]}")
+sources=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+sources=$(for file in $sources; do echo "$rtl/$(basename $file)"; done)
+cat > "$out/elaborate.ys" <<YOSYS
+read_verilog -lib $out/fakeram_256x128.v $out/fakeram_256x64.v
+read_liberty -lib $seq_lib
+read_slang $defines --ignore-assertions --top acrux_das $(echo $sources)
+hierarchy -top acrux_das
+proc
+flatten
+opt_clean
+bwmuxmap
+bmuxmap
+demuxmap
+write_verilog -noattr $out/acrux_das_elaborated.v
+YOSYS
+yosys -q -s "$out/elaborate.ys" > "$out/elaborate.log" 2>&1 || fail "elaboration failed, see $out/elaborate.log"
 
-# The bench is compiled first, so its timescale also covers the RTL
-iverilog -g2012 -gsupported-assertions -DDAS_LANES="$lanes" -s xprop_tb -o "$out/xprop.vvp" \
-  "$rtl/das_pkg.sv" "$root/tests/xprop/xprop_tb.sv" "${sources[@]:1}" "${models[@]}" \
-  > "$out/compile.log" 2>&1
-status=$?
-if [ $status -ne 0 ]; then
-  grep -v "sorry: ifnone\|sorry: constant selects\|unique0 qualities" "$out/compile.log"
-  fail "compilation failed, see $out/compile.log"
-fi
+iverilog -g2012 -gno-assertions $( [ -n "${LANES:-}" ] && echo "-DDAS_LANES=$LANES" ) -s xprop_tb -o "$out/xprop.vvp" \
+  "$rtl/das_pkg.sv" "$root/tests/xprop/xprop_tb.sv" "$out/acrux_das_elaborated.v" \
+  "$out/fakeram_256x128.v" "$out/fakeram_256x64.v" "$cells" > "$out/compile.log" 2>&1 \
+  || fail "compilation failed, see $out/compile.log"
 
 timeout 900 vvp -n "$out/xprop.vvp" > "$log" 2>&1
 status=$?

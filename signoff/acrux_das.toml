@@ -59,3 +59,13 @@ reason = "reset pins, synchronized on assertion and release in each domain"
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ------------------------------------------------------------------------------
+# Port budgets in scan shift, half of the 10 ns tester period at every port
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,52 @@
+# ==============================================================================
+# Makefile    Acrux-DAS build, test and sign-off targets
+# ==============================================================================
+
+SHELL        := /bin/bash
+PYTHON       ?= python3
+SIGNOFF_CFG  := signoff/acrux_das.toml
+FLOW_THREADS ?= 4
+
+.PHONY: all ci test-model xprop signoff-function signoff-early signoff
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed; the last line counts them
+CI_STEPS := test-model xprop signoff-function ci-flow signoff-early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-model:
+	$(PYTHON) model/test_model.py
+
+xprop:
+	bash scripts/xprop_check.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early:
+	signoff run $(SIGNOFF_CFG) --early build/flow/3_gpl.odb --out build/signoff/early
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+signoff: final
+	signoff run $(SIGNOFF_CFG)
+
+include mk/model.mk
+include mk/bench.mk
+include mk/flow.mk
