@@ -6,7 +6,7 @@ source [file dirname [info script]]/common.tcl
 set out $::env(FLOW_OUT)
 
 read_kit_liberty
-read_db $out/3_gpl.odb
+read_db $out/3_stitch.odb
 read_checked_sdc $::env(FLOW_SDC)
 set_kit_rc
 estimate_parasitics -placement
@@ -25,6 +25,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
 read_checked_sdc $::env(FLOW_SDC)
+
+# Setup repair at SS with ideal clocks; hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring

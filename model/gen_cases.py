@@ -533,12 +533,19 @@ def case_arith():
 
     # Zero, Inf and NaN attention weights
     vectors = [[BF16_POS_INF, BF16_NAN, BF16_NEG_INF, BF16_MAX], [0, 0, 0, 0],
-               [one, 0, one, one], [one, one, one, one], [0x8000, one, 0x0001, one]]
+               [one, 0, one, one], [one, one, one, one], [0x8000, one, 0x0001, one],
+               [one, 0x0001, one, BF16_POS_INF], [BF16_NAN, one, one, BF16_NEG_NAN]]
     jobs.append(ArithJob(0x0000, 128, 64, vectors))
     jobs.append(ArithJob(0x8000, 10, 20, vectors))
     jobs.append(ArithJob(BF16_POS_INF, 128, 64, vectors, cancel=False))
     jobs.append(ArithJob(BF16_NEG_INF, 0, 64, vectors, cancel=False))
     jobs.append(ArithJob(0x7FA1, 128, 64, vectors, cancel=False))
+
+    # Subnormal attention weights with a single mantissa bit, which the zero
+    # test must not mistake for zero in any corner
+    vectors = [[one, bf16(-3), bf16(Fraction(5, 8)), bf16(7)], [0x4049, 0xC0A0, 0x3E80, 0x4111]]
+    jobs.append(ArithJob(0x0040, 99, 150, vectors))
+    jobs.append(ArithJob(0x8040, 200, 13, vectors))
 
     # Four jobs per group, one per row pair of the window
     heads = [1, 4, 6, 3, 0]

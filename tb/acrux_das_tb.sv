@@ -1002,6 +1002,8 @@ module acrux_das_tb;
     logic [11:0] read_only [5];
     logic [31:0] read_only_value [5];
     longint      start;
+    logic        error;
+    int          waits;
 
     check_group_lines();
     check_reset_values();
@@ -1083,6 +1085,17 @@ module acrux_das_tb;
     apb_write(config_address(31), 32'd5);
     apb_expect(config_address(31), 32'd5, "WIN_MARGIN[3]");
     apb_write(config_address(31), regs_value(config_address(31)));
+
+    // A read writes nothing, even from a master that drives its strobes
+    @(posedge pclk);
+    #1;
+    apb_setup(1'b0, config_address(31), 32'd0, 4'h0);
+    apb_pstrb  <= 4'hF;
+    apb_pwdata <= 32'd6;
+    apb_complete(data, error, waits);
+    if (error)
+      fail("read of WIN_MARGIN[3] with strobes refused");
+    apb_expect(config_address(31), regs_value(config_address(31)), "WIN_MARGIN[3] after a read with strobes");
 
     // Reads of the configuration stay allowed while ENABLE is 1
     set_enable(1'b1);

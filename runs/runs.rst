@@ -1,0 +1,22 @@
+.. =============================================================================
+.. runs.rst    Table of implementation runs
+.. =============================================================================
+
+###########################
+Acrux-DAS Implementation Runs
+###########################
+
+Each run that decided something is listed below, newest last. Slack is at the
+SS corner with 938 ps, 28 ps setup uncertainty and 5% derates, before the clock
+tree (ideal clocks) unless the stage says otherwise. Area is the standard-cell
+area without tap cells. A dash marks a figure that the stage does not give.
+
+==== ========= ============== ======== ========= ======== ========= ========= ================
+Run  Commit    Stage reached  WNS ps   TNS ns    Hold ps  Overflow  DRC       Cell area um2
+==== ========= ============== ======== ========= ======== ========= ========= ================
+r01  28c5673   synthesis      \-       \-        \-       \-        \-        \-
+r02  e4a8240   placement      -352.9   -405.9    +30.2    \-        \-        9,151
+==== ========= ============== ======== ========= ======== ========= ========= ================
+
+The records are r01_lanes.rst (cell count and the choice of LANES) and
+r02_first_placement.rst (the first placement at LANES = 2).
