@@ -59,6 +59,37 @@ module das_fmem (
   assign rd_busy = rd_valid || shadow_enable_q;
 
   // ---------------------------------------------------------------------------
+  // Write staging
+  // ---------------------------------------------------------------------------
+
+  // Bank writes are registered here, in the channel between the two macros of
+  // a bank, so that only one gate lies between a flip-flop and the macro pins
+  // and the clock-gate enable. The prefetcher delays its completion flags by
+  // the same cycle.
+  logic [3:0]   write_valid_q;
+  logic [3:0]   write_buffer_q;
+  logic [7:0]   write_address_q [4];
+  logic [127:0] write_data_q [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid_q <= '0;
+    end else begin
+      write_valid_q <= wr_enable;
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write
+    always_ff @(posedge clk) begin
+      if (wr_enable[bank]) begin
+        write_buffer_q[bank]  <= wr_buffer[bank];
+        write_address_q[bank] <= wr_addr[bank];
+        write_data_q[bank]    <= wr_data[bank];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Bank ports
   // ---------------------------------------------------------------------------
 
@@ -78,12 +109,12 @@ module das_fmem (
     logic write_select;
     logic read_select;
 
-    assign write_select         = wr_enable[BANK] && (wr_buffer[BANK] == 1'(BUFFER));
+    assign write_select         = write_valid_q[BANK] && (write_buffer_q[BANK] == 1'(BUFFER));
     assign read_select          = read_enable && (read_buffer == 1'(BUFFER));
     assign macro_ce[macro]      = write_select || read_select;
     assign macro_we[macro]      = write_select;
-    assign macro_address[macro] = write_select ? wr_addr[BANK] : read_address[BANK];
-    assign macro_wdata[macro]   = wr_data[BANK];
+    assign macro_address[macro] = write_select ? write_address_q[BANK] : read_address[BANK];
+    assign macro_wdata[macro]   = write_data_q[BANK];
 
     assert property (@(posedge clk) disable iff (rst) !(write_select && read_select));
   end

@@ -72,25 +72,27 @@ module das_lane
   end
 
   // ===========================================================================
-  // Cycle 6: term classes, exponents, product partial sums
+  // Cycle 6: exponent differences, product partial sums
   // ===========================================================================
 
   logic [3:0]  term_nan;
   logic [3:0]  term_inf;
   logic [3:0]  term_finite;
   logic [3:0]  term_sign;
-  logic [10:0] term_exponent [4];
+  logic [10:0] term_exponent  [4];
+  logic [7:0]  term_effective [4];
   logic [PRODUCT_BITS-1:0] partial_sum   [4];
   logic [PRODUCT_BITS-1:0] partial_carry [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_term
-    logic       feature_sign;
-    logic [7:0] feature_exponent;
-    logic [6:0] feature_mantissa;
-    logic [7:0] feature_significand;
-    logic       feature_nan;
-    logic       feature_inf;
-    logic       feature_zero;
+    logic           feature_sign;
+    logic [7:0]     feature_exponent;
+    logic [6:0]     feature_mantissa;
+    logic [7:0]     feature_significand;
+    logic           feature_nan;
+    logic           feature_inf;
+    logic           feature_zero;
+    logic [24:0]    weight_significand;
     corner_weight_t weight;
 
     assign weight              = s5_weight[b];
@@ -101,6 +103,7 @@ module das_lane
     assign feature_nan         = (feature_exponent == 8'hFF) && (feature_mantissa != '0);
     assign feature_inf         = (feature_exponent == 8'hFF) && (feature_mantissa == '0);
     assign feature_zero        = (feature_exponent == '0) && (feature_mantissa == '0);
+    assign weight_significand  = weight.significand;
 
     // Classes
     assign term_nan[b]    = !weight.zero
@@ -109,8 +112,8 @@ module das_lane
     assign term_finite[b] = !weight.zero && !term_nan[b] && !term_inf[b] && !feature_zero;
     assign term_sign[b]   = feature_sign ^ weight.sign;
 
-    assign term_exponent[b] = ((feature_exponent == '0) ? 11'd1 : {3'b0, feature_exponent})
-                              + {weight.exponent[9], weight.exponent};
+    assign term_effective[b] = (feature_exponent == '0) ? 8'd1 : feature_exponent;
+    assign term_exponent[b]  = {3'b0, term_effective[b]} + {weight.exponent[9], weight.exponent};
 
     // Product tree, 8 rows to 2
     logic [PRODUCT_BITS-1:0] row [8];
@@ -126,7 +129,7 @@ module das_lane
     logic [PRODUCT_BITS-1:0] carry_e;
 
     for (genvar k = 0; k < 8; k++) begin : g_row
-      assign row[k] = feature_significand[k] ? (PRODUCT_BITS'(weight.significand) << k) : '0;
+      assign row[k] = feature_significand[k] ? (PRODUCT_BITS'(weight_significand) << k) : '0;
     end
 
     assign sum_a   = row[0] ^ row[1] ^ row[2];
@@ -144,6 +147,48 @@ module das_lane
     assign partial_carry[b] = ((sum_e & carry_e) | (sum_e & carry_d) | (carry_e & carry_d)) << 1;
   end
 
+  // Every pairwise difference of the term exponents, summed from its four
+  // parts in carry-save form and saturated to the window. Its sign orders
+  // the exponents. The winner's own gap is zero and is not stored.
+  logic [3:0] greater_equal [4];
+  logic [5:0] gap [4][4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic [11:0] part_a;
+        logic [11:0] part_b;
+        logic [11:0] part_c;
+        logic [11:0] part_d;
+        logic [11:0] sum_a;
+        logic [11:0] carry_a;
+        logic [11:0] sum_b;
+        logic [11:0] carry_b;
+        logic [11:0] difference;
+
+        // i minus j, with the two +1 of the complements in the free carry bits
+        part_a     = {4'b0, term_effective[i]};
+        part_b     = {{2{s5_weight[i].exponent[9]}}, s5_weight[i].exponent};
+        part_c     = ~{4'b0, term_effective[j]};
+        part_d     = ~{{2{s5_weight[j].exponent[9]}}, s5_weight[j].exponent};
+        sum_a      = part_a ^ part_b ^ part_c;
+        carry_a    = {((part_a[10:0] & part_b[10:0]) | (part_a[10:0] & part_c[10:0]) | (part_b[10:0] & part_c[10:0])), 1'b1};
+        sum_b      = sum_a ^ carry_a ^ part_d;
+        carry_b    = {((sum_a[10:0] & carry_a[10:0]) | (sum_a[10:0] & part_d[10:0]) | (carry_a[10:0] & part_d[10:0])), 1'b1};
+        difference = sum_b + carry_b;
+
+        greater_equal[i][j] = !difference[11];
+        gap[i][j]           = (difference[11:6] != '0 || difference[5:0] > 6'd36) ? 6'd36 : difference[5:0];
+      end
+    end
+  end
+
+  logic positive_inf;
+  logic negative_inf;
+
+  assign positive_inf = |(term_inf & ~term_sign);
+  assign negative_inf = |(term_inf & term_sign);
+
   logic                    s6_valid;
   logic                    s6_first;
   logic                    s6_last;
@@ -155,28 +200,9 @@ module das_lane
   logic [3:0]              s6_sign;
   logic [10:0]             s6_exponent [4];
   logic [3:0]              s6_greater_equal [4];
+  logic [5:0]              s6_gap [4][4];
   logic [PRODUCT_BITS-1:0] s6_sum      [4];
   logic [PRODUCT_BITS-1:0] s6_carry    [4];
-
-  logic positive_inf;
-  logic negative_inf;
-
-  // Exponent order, greater_equal[i][j] for i < j
-  logic [3:0] greater_equal [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      greater_equal[i] = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (j > i) begin
-          greater_equal[i][j] = $signed(term_exponent[i]) >= $signed(term_exponent[j]);
-        end
-      end
-    end
-  end
-
-  assign positive_inf = |(term_inf & ~term_sign);
-  assign negative_inf = |(term_inf & term_sign);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,8 +225,13 @@ module das_lane
       for (int b = 0; b < 4; b++) begin
         s6_exponent[b]      <= term_exponent[b];
         s6_greater_equal[b] <= greater_equal[b];
-        s6_sum[b]      <= partial_sum[b];
-        s6_carry[b]    <= partial_carry[b];
+        s6_sum[b]           <= partial_sum[b];
+        s6_carry[b]         <= partial_carry[b];
+        for (int j = 0; j < 4; j++) begin
+          if (j != b) begin
+            s6_gap[b][j] <= gap[b][j];
+          end
+        end
       end
     end
   end
@@ -212,6 +243,7 @@ module das_lane
   logic [3:0]  winner;
   logic [10:0] largest;
   logic [5:0]  align_shift [4];
+  logic [32:0] align_mask  [4];
 
   // Ties go to the lower bank
   always_comb begin
@@ -229,13 +261,22 @@ module das_lane
     for (int i = 0; i < 4; i++) begin
       largest = largest | (winner[i] ? s6_exponent[i] : 11'd0);
     end
+    for (int b = 0; b < 4; b++) begin
+      align_shift[b] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (i != b) begin
+          align_shift[b] = align_shift[b] | (winner[i] ? s6_gap[i][b] : 6'd0);
+        end
+      end
+    end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_distance
-    logic [10:0] distance;
-
-    assign distance       = largest - s6_exponent[b];
-    assign align_shift[b] = (distance > 11'd36) ? 6'd36 : distance[5:0];
+  // Product bit k leaves the window, and sets the sticky bit, when k + 3 is
+  // below the shift
+  for (genvar b = 0; b < 4; b++) begin : g_mask
+    for (genvar k = 0; k < 33; k++) begin : g_bit
+      assign align_mask[b][k] = align_shift[b] > 6'(k + 3);
+    end
   end
 
   logic                    s7_valid;
@@ -249,6 +290,7 @@ module das_lane
   logic [3:0]              s7_sign;
   logic [10:0]             s7_largest;
   logic [5:0]              s7_shift   [4];
+  logic [32:0]             s7_mask    [4];
   logic [PRODUCT_BITS-1:0] s7_product [4];
 
   always_ff @(posedge clk) begin
@@ -272,6 +314,7 @@ module das_lane
       s7_largest  <= largest;
       for (int b = 0; b < 4; b++) begin
         s7_shift[b]   <= align_shift[b];
+        s7_mask[b]    <= align_mask[b];
         s7_product[b] <= s6_sum[b] + s6_carry[b];
       end
     end
@@ -289,7 +332,7 @@ module das_lane
     logic [WINDOW_BITS:0]     windowed;
 
     assign wide     = {s7_product[b], 3'b000, {WINDOW_BITS{1'b0}}} >> s7_shift[b];
-    assign windowed = {wide[2*WINDOW_BITS-1:WINDOW_BITS], |wide[WINDOW_BITS-1:0]};
+    assign windowed = {wide[2*WINDOW_BITS-1:WINDOW_BITS], |(s7_product[b] & s7_mask[b])};
     assign negate[b] = s7_finite[b] && s7_sign[b];
     assign term[b]   = s7_finite[b] ? (SUM_BITS'(windowed) ^ {SUM_BITS{s7_sign[b]}}) : '0;
   end
@@ -376,7 +419,7 @@ module das_lane
   end
 
   // ===========================================================================
-  // Cycle 9: sum, magnitude, leading zeros
+  // Cycle 9: sum and magnitude
   // ===========================================================================
 
   logic [SUM_BITS-1:0] total;
@@ -396,28 +439,6 @@ module das_lane
   assign negated_majority = (inverted_sum & inverted_carry) | (inverted_sum & two) | (inverted_carry & two);
   assign negated          = negated_sum + {negated_majority[SUM_BITS-2:0], 1'b0};
 
-  // Leading zeros of both candidates, capped by the limit marker
-  logic [MAG_BITS-1:0] total_scan;
-  logic [MAG_BITS-1:0] negated_scan;
-  logic [5:0]          total_leading;
-  logic [5:0]          negated_leading;
-
-  assign total_scan   = total[MAG_BITS-1:0] | s8_limit;
-  assign negated_scan = negated[MAG_BITS-1:0] | s8_limit;
-
-  always_comb begin
-    total_leading   = 6'd39;
-    negated_leading = 6'd39;
-    for (int i = 0; i < MAG_BITS; i++) begin
-      if (total_scan[i]) begin
-        total_leading = 6'(38 - i);
-      end
-      if (negated_scan[i]) begin
-        negated_leading = 6'(38 - i);
-      end
-    end
-  end
-
   logic                  s9_valid;
   logic                  s9_first;
   logic                  s9_last;
@@ -429,7 +450,7 @@ module das_lane
   logic                  s9_sign;
   logic [MAG_BITS-1:0]   s9_magnitude;
   logic signed [11:0]    s9_top_exponent;
-  logic [5:0]            s9_leading;
+  logic [MAG_BITS-1:0]   s9_limit;
   logic                  s9_below;
   logic [4:0]            s9_right_shift;
 
@@ -453,27 +474,39 @@ module das_lane
       s9_sign         <= total[SUM_BITS-1];
       s9_magnitude    <= total[SUM_BITS-1] ? negated[MAG_BITS-1:0] : total[MAG_BITS-1:0];
       s9_top_exponent <= s8_top_exponent;
-      s9_leading      <= total[SUM_BITS-1] ? negated_leading : total_leading;
+      s9_limit        <= s8_limit;
       s9_below        <= s8_below;
       s9_right_shift  <= s8_right_shift;
     end
   end
 
   // ===========================================================================
-  // Cycle 10: normalize and round the sum to FP32
+  // Cycle 10: leading zeros and normalization
   // ===========================================================================
 
-  logic [MAG_BITS-1:0]   left;
-  logic [MAG_BITS+24:0]  right;
-  logic [23:0]           significand;
-  logic                  guard;
-  logic                  sticky;
-  logic signed [11:0]    exponent;
-  logic                  round_up;
-  logic [30:0]           rounded;
-  logic [31:0]           sum_fp32;
+  // Leading zeros, capped by the limit marker
+  logic [MAG_BITS-1:0] scan;
+  logic [5:0]          leading;
 
-  assign left  = s9_magnitude << s9_leading;
+  assign scan = s9_magnitude | s9_limit;
+
+  always_comb begin
+    leading = 6'd39;
+    for (int i = 0; i < MAG_BITS; i++) begin
+      if (scan[i]) begin
+        leading = 6'(38 - i);
+      end
+    end
+  end
+
+  logic [MAG_BITS-1:0]  left;
+  logic [MAG_BITS+24:0] right;
+  logic [23:0]          significand;
+  logic                 guard;
+  logic                 sticky;
+  logic signed [11:0]   exponent;
+
+  assign left  = s9_magnitude << leading;
   assign right = {s9_magnitude, 25'b0} >> s9_right_shift;
 
   always_comb begin
@@ -486,24 +519,7 @@ module das_lane
       significand = left[38:15];
       guard       = left[14];
       sticky      = |left[13:0];
-      exponent    = left[38] ? (s9_top_exponent - $signed({6'b0, s9_leading})) : 12'sd0;
-    end
-  end
-
-  assign round_up = guard && (sticky || significand[0]);
-  assign rounded  = {exponent[7:0], significand[22:0]} + 31'(round_up);
-
-  always_comb begin
-    if (s9_nan) begin
-      sum_fp32 = 32'h7FC0_0000;
-    end else if (s9_inf) begin
-      sum_fp32 = {s9_inf_sign, 8'hFF, 23'b0};
-    end else if (s9_empty || (s9_magnitude == '0)) begin
-      sum_fp32 = 32'h0000_0000;
-    end else if (exponent >= 12'sd255) begin
-      sum_fp32 = {s9_sign, 8'hFF, 23'b0};
-    end else begin
-      sum_fp32 = {s9_sign, rounded};
+      exponent    = left[38] ? (s9_top_exponent - $signed({6'b0, leading})) : 12'sd0;
     end
   end
 
@@ -511,7 +527,15 @@ module das_lane
   logic                  s10_first;
   logic                  s10_last;
   logic [CYCLE_BITS-1:0] s10_cycle;
-  logic [31:0]           s10_sum;
+  logic                  s10_nan;
+  logic                  s10_inf;
+  logic                  s10_inf_sign;
+  logic                  s10_zero;
+  logic                  s10_sign;
+  logic [23:0]           s10_significand;
+  logic                  s10_guard;
+  logic                  s10_sticky;
+  logic signed [11:0]    s10_exponent;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -523,73 +547,140 @@ module das_lane
 
   always_ff @(posedge clk) begin
     if (!freeze && s9_valid) begin
-      s10_first <= s9_first;
-      s10_last  <= s9_last;
-      s10_cycle <= s9_cycle;
-      s10_sum   <= sum_fp32;
+      s10_first       <= s9_first;
+      s10_last        <= s9_last;
+      s10_cycle       <= s9_cycle;
+      s10_nan         <= s9_nan;
+      s10_inf         <= s9_inf;
+      s10_inf_sign    <= s9_inf_sign;
+      s10_zero        <= s9_empty || (s9_magnitude == '0);
+      s10_sign        <= s9_sign;
+      s10_significand <= significand;
+      s10_guard       <= guard;
+      s10_sticky      <= sticky;
+      s10_exponent    <= exponent;
     end
   end
 
   // ===========================================================================
-  // Cycles 11 to 13: accumulation
+  // Cycle 11: round the sum to FP32
+  // ===========================================================================
+
+  logic        round_up;
+  logic [30:0] truncated;
+  logic [30:0] incremented;
+  logic [31:0] sum_fp32;
+
+  // The increment is formed beside the rounding decision, which selects it
+  assign truncated   = {s10_exponent[7:0], s10_significand[22:0]};
+  assign incremented = truncated + 31'd1;
+  assign round_up    = s10_guard && (s10_sticky || s10_significand[0]);
+
+  always_comb begin
+    if (s10_nan) begin
+      sum_fp32 = 32'h7FC0_0000;
+    end else if (s10_inf) begin
+      sum_fp32 = {s10_inf_sign, 8'hFF, 23'b0};
+    end else if (s10_zero) begin
+      sum_fp32 = 32'h0000_0000;
+    end else if (s10_exponent >= 12'sd255) begin
+      sum_fp32 = {s10_sign, 8'hFF, 23'b0};
+    end else begin
+      sum_fp32 = {s10_sign, round_up ? incremented : truncated};
+    end
+  end
+
+  logic                  s11_valid;
+  logic                  s11_first;
+  logic                  s11_last;
+  logic [CYCLE_BITS-1:0] s11_cycle;
+  logic [31:0]           s11_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s11_valid <= 1'b0;
+    end else if (!freeze) begin
+      s11_valid <= s10_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze && s10_valid) begin
+      s11_first <= s10_first;
+      s11_last  <= s10_last;
+      s11_cycle <= s10_cycle;
+      s11_sum   <= sum_fp32;
+    end
+  end
+
+  // ===========================================================================
+  // Cycles 12 to 15: accumulation
   // ===========================================================================
 
   // Point 0 starts from +0. A channel comes back every CYCLES_PER_PT cycles
-  // (four or more), so its previous sum is written before it is read again.
+  // (four or more), and the adder writes its sum at the end of its fourth
+  // cycle, so the previous sum is in place when the channel is read again.
   logic [31:0] accumulator [CYCLES_PER_PT];
   logic [31:0] acc_operand;
   logic [31:0] acc_sum;
 
-  assign acc_operand = s10_first ? 32'h0000_0000 : accumulator[s10_cycle];
+  assign acc_operand = s11_first ? 32'h0000_0000 : accumulator[s11_cycle];
 
   das_fp32_add u_add (
     .clk       (clk),
     .enable    (!freeze),
     .operand_a (acc_operand),
-    .operand_b (s10_sum),
+    .operand_b (s11_sum),
     .result    (acc_sum)
   );
 
-  logic                  s11_valid;
-  logic                  s11_last;
-  logic [CYCLE_BITS-1:0] s11_cycle;
   logic                  s12_valid;
   logic                  s12_last;
   logic [CYCLE_BITS-1:0] s12_cycle;
+  logic                  s13_valid;
+  logic                  s13_last;
+  logic [CYCLE_BITS-1:0] s13_cycle;
+  logic                  s14_valid;
+  logic                  s14_last;
+  logic [CYCLE_BITS-1:0] s14_cycle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s11_valid <= 1'b0;
       s12_valid <= 1'b0;
+      s13_valid <= 1'b0;
+      s14_valid <= 1'b0;
       acc_valid <= 1'b0;
     end else if (!freeze) begin
-      s11_valid <= s10_valid;
       s12_valid <= s11_valid;
-      acc_valid <= s12_valid && s12_last;
+      s13_valid <= s12_valid;
+      s14_valid <= s13_valid;
+      acc_valid <= s14_valid && s14_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!freeze) begin
-      s11_last  <= s10_last;
-      s11_cycle <= s10_cycle;
       s12_last  <= s11_last;
       s12_cycle <= s11_cycle;
+      s13_last  <= s12_last;
+      s13_cycle <= s12_cycle;
+      s14_last  <= s13_last;
+      s14_cycle <= s13_cycle;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!freeze && s12_valid) begin
-      accumulator[s12_cycle] <= acc_sum;
+    if (!freeze && s14_valid) begin
+      accumulator[s14_cycle] <= acc_sum;
     end
   end
 
   logic [CYCLE_BITS-1:0] result_cycle;
 
   always_ff @(posedge clk) begin
-    if (!freeze && s12_valid && s12_last) begin
+    if (!freeze && s14_valid && s14_last) begin
       acc_result   <= acc_sum;
-      result_cycle <= s12_cycle;
+      result_cycle <= s14_cycle;
     end
   end
 
@@ -600,7 +691,7 @@ module das_lane
   assign acc_token.tag         = result_tag;
   assign acc_token.head        = result_head;
 
-  assign lane_busy = s5_valid || s6_valid || s7_valid || s8_valid || s9_valid
-                     || s10_valid || s11_valid || s12_valid || acc_valid;
+  assign lane_busy = s5_valid || s6_valid || s7_valid || s8_valid || s9_valid || s10_valid
+                     || s11_valid || s12_valid || s13_valid || s14_valid || acc_valid;
 
 endmodule

@@ -30,7 +30,19 @@ module das_missq
     end
   end
 
-  // Pointers
+  // Pointers. pop comes late from the issue decision, so every next value
+  // is formed for both cases and pop selects last, without an enable.
+  logic [PTR_BITS:0] count_popped;
+  logic [PTR_BITS:0] count_kept;
+  logic [3:0]        head_popped;
+  logic [3:0]        head_kept;
+
+  assign count_popped = push ? count : count - 1'b1;
+  assign count_kept   = push ? count + 1'b1 : count;
+  assign after_head   = entry[read_ptr + 1'b1];
+  assign head_popped  = (count <= 1) ? push_slot : after_head;
+  assign head_kept    = (count == '0) ? push_slot : head_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr  <= '0;
@@ -40,27 +52,15 @@ module das_missq
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
       end
-      if (pop) begin
-        read_ptr <= read_ptr + 1'b1;
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+      read_ptr <= read_ptr + PTR_BITS'(pop);
+      count    <= pop ? count_popped : count_kept;
     end
   end
 
   // The head is a register so that the scheduler's issue decision does not
   // wait for the read multiplexer.
-  assign after_head = entry[read_ptr + 1'b1];
-
   always_ff @(posedge clk) begin
-    if (count == '0 || (pop && count == 1)) begin
-      head_slot <= push_slot;
-    end else if (pop) begin
-      head_slot <= after_head;
-    end
+    head_slot <= pop ? head_popped : head_kept;
   end
 
   assign empty     = (count == '0);

@@ -218,18 +218,39 @@ module das_prefetch
   // Completion
   // ---------------------------------------------------------------------------
 
+  // The feature memory registers each bank write, so the last word reaches
+  // its macro one cycle after the stage reports it.
+  logic written_q;
+  logic written_refill_q;
+  logic written_buffer_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_q <= 1'b0;
+    end else begin
+      written_q <= done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      written_refill_q <= done_refill;
+      written_buffer_q <= done_buffer;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_done   <= 2'b00;
       refill_done <= 1'b0;
       evt_refill  <= 1'b0;
     end else begin
-      refill_done <= done && done_refill;
-      evt_refill  <= done && done_refill;
+      refill_done <= written_q && written_refill_q;
+      evt_refill  <= written_q && written_refill_q;
       for (int buffer = 0; buffer < 2; buffer++) begin
         if (fill_accept && fill_buffer == 1'(buffer)) begin
           fill_done[buffer] <= 1'b0;
-        end else if (done && !done_refill && done_buffer == 1'(buffer)) begin
+        end else if (written_q && !written_refill_q && written_buffer_q == 1'(buffer)) begin
           fill_done[buffer] <= 1'b1;
         end
       end

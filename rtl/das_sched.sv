@@ -537,12 +537,28 @@ module das_sched
 
   assign order_push = query_complete;
 
+  // The queues pop one cycle after a job starts, which keeps their pointers
+  // off the issue decision. Jobs start at least four cycles apart, and no
+  // head or empty flag is used while the job that just started is current.
+  logic order_pop_q;
+  logic missq_pop_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_pop_q <= 1'b0;
+      missq_pop_q <= 1'b0;
+    end else begin
+      order_pop_q <= order_pop;
+      missq_pop_q <= missq_pop;
+    end
+  end
+
   das_missq u_order (
     .clk       (clk),
     .rst       (rst),
     .push      (order_push),
     .push_slot (rx_slot),
-    .pop       (order_pop),
+    .pop       (order_pop_q),
     .head_slot (order_head),
     .empty     (order_empty),
     .full      (order_full)
@@ -553,7 +569,7 @@ module das_sched
     .rst       (rst),
     .push      (missq_push),
     .push_slot (s3_slot),
-    .pop       (missq_pop),
+    .pop       (missq_pop_q),
     .head_slot (missq_head),
     .empty     (missq_empty),
     .full      (missq_full)

@@ -78,6 +78,46 @@ module das_weight
     return converted;
   endfunction
 
+  // Eight rows of a multiplier reduced to carry-save form by full adders
+  typedef struct packed {
+    logic [24:0] sum;
+    logic [24:0] carry;
+  } save_t;
+
+  function automatic save_t reduce_rows(input logic [8*25-1:0] packed_rows);
+    logic [24:0] rows [8];
+    logic [24:0] sum_a;
+    logic [24:0] carry_a;
+    logic [24:0] sum_b;
+    logic [24:0] carry_b;
+    logic [24:0] sum_c;
+    logic [24:0] carry_c;
+    logic [24:0] sum_d;
+    logic [24:0] carry_d;
+    logic [24:0] sum_e;
+    logic [24:0] carry_e;
+    save_t       result;
+
+    for (int k = 0; k < 8; k++) begin
+      rows[k] = packed_rows[25*k +: 25];
+    end
+
+    sum_a   = rows[0] ^ rows[1] ^ rows[2];
+    carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    sum_b   = rows[3] ^ rows[4] ^ rows[5];
+    carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    sum_c   = sum_a ^ carry_a ^ sum_b;
+    carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+    sum_d   = carry_b ^ rows[6] ^ rows[7];
+    carry_d = ((carry_b & rows[6]) | (carry_b & rows[7]) | (rows[6] & rows[7])) << 1;
+    sum_e   = sum_c ^ carry_c ^ sum_d;
+    carry_e = ((sum_c & carry_c) | (sum_c & sum_d) | (carry_c & sum_d)) << 1;
+
+    result.sum   = sum_e ^ carry_e ^ carry_d;
+    result.carry = ((sum_e & carry_e) | (sum_e & carry_d) | (carry_e & carry_d)) << 1;
+    return result;
+  endfunction
+
   // ===========================================================================
   // Freeze source
   // ===========================================================================
@@ -177,6 +217,28 @@ module das_weight
   logic [15:0]           s2_tag;
   logic [20:0]           s2_ref_x;
   logic [20:0]           s2_ref_y;
+  logic [23:0]           s2_scaled_x;
+  logic [23:0]           s2_scaled_y;
+  logic [25:0]           s2_base_x;
+  logic [25:0]           s2_base_y;
+
+  // Scaled reference and its distance from the window origin, formed here
+  // from registers so that cycle 2 holds only the offset additions
+  logic [1:0]  level;
+  logic [20:0] reference_x;
+  logic [20:0] reference_y;
+  logic [23:0] scaled_x;
+  logic [23:0] scaled_y;
+  logic [25:0] base_x;
+  logic [25:0] base_y;
+
+  assign level       = s1_point[3:2];
+  assign reference_x = s1_first_point ? header_ref_x : s2_ref_x;
+  assign reference_y = s1_first_point ? header_ref_y : s2_ref_y;
+  assign scaled_x    = 24'(reference_x) >> level;
+  assign scaled_y    = 24'(reference_y) >> level;
+  assign base_x      = 26'(scaled_x) - 26'($signed({origin_x[s1_buffer][level], 8'h00}));
+  assign base_y      = 26'(scaled_y) - 26'($signed({origin_y[s1_buffer][level], 8'h00}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -200,8 +262,12 @@ module das_weight
     if (load_point) begin
       s2_offset_x  <= offset_x;
       s2_offset_y  <= offset_y;
-      s2_level     <= s1_point[3:2];
+      s2_level     <= level;
       s2_attention <= s1_list_data[15:0];
+      s2_scaled_x  <= scaled_x;
+      s2_scaled_y  <= scaled_y;
+      s2_base_x    <= base_x;
+      s2_base_y    <= base_y;
     end
   end
 
@@ -217,52 +283,15 @@ module das_weight
   // Cycle 2: position, floor, fraction, hit check
   // ===========================================================================
 
-  logic [23:0] scaled_x;
-  logic [23:0] scaled_y;
-  logic [17:0] window_x;
-  logic [17:0] window_y;
+  logic [23:0] position_x;
+  logic [23:0] position_y;
+  logic [25:0] relative_x;
+  logic [25:0] relative_y;
 
-  assign scaled_x = 24'(s2_ref_x) >> s2_level;
-  assign scaled_y = 24'(s2_ref_y) >> s2_level;
-  assign window_x = 18'($signed(origin_x[s2_buffer][s2_level]));
-  assign window_y = 18'($signed(origin_y[s2_buffer][s2_level]));
-
-  // Position: the carry-in rides in a low bit pair
-  logic [24:0] position_x;
-  logic [24:0] position_y;
-
-  assign position_x = {scaled_x, 1'b1} + {s2_offset_x.bits, s2_offset_x.carry};
-  assign position_y = {scaled_y, 1'b1} + {s2_offset_y.bits, s2_offset_y.carry};
-
-  // Window-relative position, position - origin * 256 in one carry-save step
-  logic [25:0] operand_x [3];
-  logic [25:0] operand_y [3];
-  logic [25:0] save_sum_x;
-  logic [25:0] save_sum_y;
-  logic [25:0] majority_x;
-  logic [25:0] majority_y;
-  logic [25:0] save_carry_x;
-  logic [25:0] save_carry_y;
-  logic [26:0] relative_x;
-  logic [26:0] relative_y;
-
-  assign operand_x[0] = 26'(scaled_x);
-  assign operand_x[1] = 26'($signed(s2_offset_x.bits));
-  assign operand_x[2] = {~window_x, 8'hFF};
-  assign operand_y[0] = 26'(scaled_y);
-  assign operand_y[1] = 26'($signed(s2_offset_y.bits));
-  assign operand_y[2] = {~window_y, 8'hFF};
-
-  assign save_sum_x   = operand_x[0] ^ operand_x[1] ^ operand_x[2];
-  assign save_sum_y   = operand_y[0] ^ operand_y[1] ^ operand_y[2];
-  assign majority_x   = (operand_x[0] & operand_x[1]) | (operand_x[0] & operand_x[2])
-                        | (operand_x[1] & operand_x[2]);
-  assign majority_y   = (operand_y[0] & operand_y[1]) | (operand_y[0] & operand_y[2])
-                        | (operand_y[1] & operand_y[2]);
-  assign save_carry_x = {majority_x[24:0], s2_offset_x.carry};
-  assign save_carry_y = {majority_y[24:0], s2_offset_y.carry};
-  assign relative_x   = {save_sum_x, 1'b1} + {save_carry_x, 1'b1};
-  assign relative_y   = {save_sum_y, 1'b1} + {save_carry_y, 1'b1};
+  assign position_x = s2_scaled_x + s2_offset_x.bits + 24'(s2_offset_x.carry);
+  assign position_y = s2_scaled_y + s2_offset_y.bits + 24'(s2_offset_y.carry);
+  assign relative_x = s2_base_x + 26'($signed(s2_offset_x.bits)) + 26'(s2_offset_x.carry);
+  assign relative_y = s2_base_y + 26'($signed(s2_offset_y.bits)) + 26'(s2_offset_y.carry);
 
   logic [7:0] fraction_x;
   logic [7:0] fraction_y;
@@ -271,12 +300,12 @@ module das_weight
   logic       hit;
   logic       first_token;
 
-  assign fraction_x  = position_x[8:1];
-  assign fraction_y  = position_y[8:1];
-  assign cell_x      = relative_x[11:9];
-  assign cell_y      = relative_y[11:9];
-  assign hit         = (relative_x[26:12] == '0) && (cell_x != 3'd7)
-                       && (relative_y[26:12] == '0) && (cell_y != 3'd7);
+  assign fraction_x  = position_x[7:0];
+  assign fraction_y  = position_y[7:0];
+  assign cell_x      = relative_x[10:8];
+  assign cell_y      = relative_y[10:8];
+  assign hit         = (relative_x[25:11] == '0) && (cell_x != 3'd7)
+                       && (relative_y[25:11] == '0) && (cell_y != 3'd7);
   assign first_token = s2_valid && (s2_cycle == '0) && !miss_weight;
 
   assign miss_next = first_token && !hit;
@@ -292,8 +321,8 @@ module das_weight
   always_ff @(posedge clk) begin
     if (first_token) begin
       miss_level   <= s2_level;
-      miss_floor_x <= position_x[24:9];
-      miss_floor_y <= position_y[24:9];
+      miss_floor_x <= position_x[23:8];
+      miss_floor_y <= position_y[23:8];
     end
   end
 
@@ -312,6 +341,59 @@ module das_weight
     assign address[b] = {s2_level, row, column, group};
   end
 
+  // Corner weights from one product. With P = frac_x * frac_y, the corner
+  // (dx, dy) weighs P, 256 * frac_x - P, 256 * frac_y - P or
+  // 256 * (256 - frac_x - frac_y) + P. Each bank gets its corner's addend and
+  // P in carry-save form, inverted where P is subtracted (the +2 of the two
+  // complements rides in the addend).
+  logic [8*25-1:0] square_rows;
+  save_t           square;
+  logic [15:0]     square_sum;
+  logic [15:0]     square_carry;
+  logic [7:0]  diagonal;
+  logic        square_empty;
+
+  for (genvar k = 0; k < 8; k++) begin : g_square_row
+    assign square_rows[25*k +: 25] = fraction_y[k] ? (25'(fraction_x) << k) : '0;
+  end
+
+  assign square       = reduce_rows(square_rows);
+  assign square_sum   = square.sum[15:0];
+  assign square_carry = square.carry[15:0];
+
+  assign diagonal     = 8'(9'd256 - 9'(fraction_x) - 9'(fraction_y));
+  assign square_empty = (fraction_x == '0) && (fraction_y == '0);
+
+  logic [7:0]  corner_addend [4];
+  logic [3:0]  corner_negate;
+  logic [15:0] corner_sum    [4];
+  logic [15:0] corner_carry  [4];
+  logic [3:0]  corner_full;
+
+  for (genvar b = 0; b < 4; b++) begin : g_corner_operands
+    logic dx;
+    logic dy;
+
+    // Corner dx = 1 when the bank column parity differs from the floor
+    assign dx = cell_x[0] ^ b[0];
+    assign dy = cell_y[0] ^ b[1];
+
+    // High byte of the addend; the low byte is 2 for a negated product
+    always_comb begin
+      case ({dy, dx})
+        2'b11:   corner_addend[b] = 8'h00;
+        2'b01:   corner_addend[b] = fraction_x;
+        2'b10:   corner_addend[b] = fraction_y;
+        default: corner_addend[b] = diagonal;
+      endcase
+    end
+
+    assign corner_negate[b] = dx ^ dy;
+    assign corner_sum[b]    = square_sum ^ {16{dx ^ dy}};
+    assign corner_carry[b]  = square_carry ^ {16{dx ^ dy}};
+    assign corner_full[b]  = !dx && !dy && square_empty;
+  end
+
   logic                  s3_valid;
   logic [CYCLE_BITS-1:0] s3_cycle;
   logic                  s3_first;
@@ -320,12 +402,11 @@ module das_weight
   logic [2:0]            s3_head;
   logic [15:0]           s3_tag;
   logic [7:0]            s3_address [4];
-  logic [7:0]            s3_fraction_x;
-  logic [7:0]            s3_fraction_y;
-  logic [8:0]            s3_complement_x;
-  logic [8:0]            s3_complement_y;
-  logic                  s3_odd_x;
-  logic                  s3_odd_y;
+  logic [7:0]            s3_addend [4];
+  logic [3:0]            s3_negate;
+  logic [15:0]           s3_sum    [4];
+  logic [15:0]           s3_carry  [4];
+  logic [3:0]            s3_full;
   logic [15:0]           s3_attention;
 
   always_ff @(posedge clk) begin
@@ -346,14 +427,25 @@ module das_weight
       s3_tag          <= s2_tag;
       for (int b = 0; b < 4; b++) begin
         s3_address[b] <= address[b];
+        s3_addend[b]  <= corner_addend[b];
+        s3_sum[b]     <= corner_sum[b];
+        s3_carry[b]   <= corner_carry[b];
       end
-      s3_fraction_x   <= fraction_x;
-      s3_fraction_y   <= fraction_y;
-      s3_complement_x <= 9'd256 - 9'(fraction_x);
-      s3_complement_y <= 9'd256 - 9'(fraction_y);
-      s3_odd_x        <= cell_x[0];
-      s3_odd_y        <= cell_y[0];
+      s3_full         <= corner_full;
+      s3_negate       <= corner_negate;
       s3_attention    <= s2_attention;
+    end
+  end
+
+  // One copy of the attention significand per bank keeps the fanout of each
+  // flip-flop to one multiplier
+  logic [7:0] bank_attention [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_attention
+    (* keep *) always_ff @(posedge clk) begin
+      if (s2_valid && !miss_weight) begin
+        bank_attention[b] <= {(s2_attention[14:7] != '0), s2_attention[6:0]};
+      end
     end
   end
 
@@ -365,72 +457,46 @@ module das_weight
   end
 
   // ===========================================================================
-  // Cycle 3: weight factors and wx * wy
+  // Cycle 3: wx * wy, its leading zeros, times the attention significand
   // ===========================================================================
 
-  logic [16:0] product_xy [4];
-  logic [4:0]  product_zeros [4];
+  logic [24:0] scaled_sum   [4];
+  logic [24:0] scaled_carry [4];
+  logic [4:0]  corner_zeros [4];
+  logic [3:0]  corner_empty;
 
   for (genvar b = 0; b < 4; b++) begin : g_factor
-    logic [8:0]  factor_x;
-    logic [8:0]  factor_y;
-    logic [15:0] rows [8];
-    logic [15:0] sum_a;
-    logic [15:0] carry_a;
-    logic [15:0] sum_b;
-    logic [15:0] carry_b;
-    logic [15:0] sum_c;
-    logic [15:0] carry_c;
-    logic [15:0] sum_d;
-    logic [15:0] carry_d;
-    logic [15:0] sum_e;
-    logic [15:0] carry_e;
-    logic [15:0] sum_f;
-    logic [15:0] carry_f;
-    logic [15:0] low_product;
+    logic [15:0] addend;
+    logic [15:0] partial;
+    logic [15:0] majority;
+    logic [16:0] product_xy;
+    logic [8*25-1:0] rows;
+    save_t           scaled;
 
-    // Corner dx = 1 when the bank column parity differs from the floor
-    assign factor_x = (s3_odd_x ^ b[0]) ? {1'b0, s3_fraction_x} : s3_complement_x;
-    assign factor_y = (s3_odd_y ^ b[1]) ? {1'b0, s3_fraction_y} : s3_complement_y;
-
-    // 8 x 8 product, a factor of 256 is handled apart
-    for (genvar k = 0; k < 8; k++) begin : g_row
-      assign rows[k] = factor_y[k] ? (16'(factor_x[7:0]) << k) : '0;
-    end
-
-    assign sum_a   = rows[0] ^ rows[1] ^ rows[2];
-    assign carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-    assign sum_b   = rows[3] ^ rows[4] ^ rows[5];
-    assign carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
-    assign sum_c   = sum_a ^ carry_a ^ sum_b;
-    assign carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
-    assign sum_d   = carry_b ^ rows[6] ^ rows[7];
-    assign carry_d = ((carry_b & rows[6]) | (carry_b & rows[7]) | (rows[6] & rows[7])) << 1;
-    assign sum_e   = sum_c ^ carry_c ^ sum_d;
-    assign carry_e = ((sum_c & carry_c) | (sum_c & sum_d) | (carry_c & sum_d)) << 1;
-    assign sum_f   = sum_e ^ carry_e ^ carry_d;
-    assign carry_f = ((sum_e & carry_e) | (sum_e & carry_d) | (carry_e & carry_d)) << 1;
-    assign low_product = sum_f + carry_f;
-
-    always_comb begin
-      if (factor_x[8]) begin
-        product_xy[b] = {factor_y, 8'b0};
-      end else if (factor_y[8]) begin
-        product_xy[b] = {1'b0, factor_x[7:0], 8'b0};
-      end else begin
-        product_xy[b] = {1'b0, low_product};
-      end
-    end
+    assign addend     = {s3_addend[b], 6'b0, s3_negate[b], 1'b0};
+    assign partial    = addend ^ s3_sum[b] ^ s3_carry[b];
+    assign majority   = (addend & s3_sum[b]) | (addend & s3_carry[b]) | (s3_sum[b] & s3_carry[b]);
+    assign product_xy = {s3_full[b], partial + {majority[14:0], 1'b0}};
 
     // Leading zeros in 17 bits, 16 for a zero product
     always_comb begin
-      product_zeros[b] = 5'd16;
+      corner_zeros[b] = 5'd16;
       for (int i = 1; i < 17; i++) begin
-        if (product_xy[b][i]) begin
-          product_zeros[b] = 5'(16 - i);
+        if (product_xy[i]) begin
+          corner_zeros[b] = 5'(16 - i);
         end
       end
     end
+
+    assign corner_empty[b] = (product_xy == '0);
+
+    for (genvar k = 0; k < 8; k++) begin : g_row
+      assign rows[25*k +: 25] = bank_attention[b][k] ? (25'(product_xy) << k) : '0;
+    end
+
+    assign scaled          = reduce_rows(rows);
+    assign scaled_sum[b]   = scaled.sum;
+    assign scaled_carry[b] = scaled.carry;
   end
 
   logic                  product_valid;
@@ -440,8 +506,10 @@ module das_weight
   logic [2:0]            product_head;
   logic [15:0]           product_tag;
   logic [15:0]           product_attention;
-  logic [16:0]           product_value [4];
+  logic [24:0]           product_sum   [4];
+  logic [24:0]           product_carry [4];
   logic [4:0]            product_shift [4];
+  logic [3:0]            product_empty;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -459,9 +527,11 @@ module das_weight
       product_head      <= s3_head;
       product_tag       <= s3_tag;
       product_attention <= s3_attention;
+      product_empty     <= corner_empty;
       for (int b = 0; b < 4; b++) begin
-        product_value[b] <= product_xy[b];
-        product_shift[b] <= product_zeros[b];
+        product_sum[b]   <= scaled_sum[b];
+        product_carry[b] <= scaled_carry[b];
+        product_shift[b] <= corner_zeros[b];
       end
     end
   end
@@ -470,67 +540,35 @@ module das_weight
   // Cycle 4: corner weights
   // ===========================================================================
 
+  // siga * (wxy << lz) equals (siga * wxy) << lz, and fits in 25 bits
   logic       attention_sign;
   logic [7:0] attention_exponent;
   logic [6:0] attention_mantissa;
-  logic [7:0] attention_significand;
   logic [9:0] attention_effective;
   logic       attention_zero;
 
-  assign attention_sign        = product_attention[15];
-  assign attention_exponent    = product_attention[14:7];
-  assign attention_mantissa    = product_attention[6:0];
-  assign attention_significand = {(attention_exponent != '0), attention_mantissa};
-  assign attention_effective   = (attention_exponent == '0) ? 10'd1 : {2'b0, attention_exponent};
-  assign attention_zero        = (attention_exponent == '0) && (attention_mantissa == '0);
+  assign attention_sign      = product_attention[15];
+  assign attention_exponent  = product_attention[14:7];
+  assign attention_mantissa  = product_attention[6:0];
+  assign attention_effective = (attention_exponent == '0) ? 10'd1 : {2'b0, attention_exponent};
+  assign attention_zero      = (attention_exponent == '0) && (attention_mantissa == '0);
 
   corner_weight_t corner [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_corner
-    logic [16:0] normalized;
-    logic [24:0] rows [8];
-    logic [24:0] sum_a;
-    logic [24:0] carry_a;
-    logic [24:0] sum_b;
-    logic [24:0] carry_b;
-    logic [24:0] sum_c;
-    logic [24:0] carry_c;
-    logic [24:0] sum_d;
-    logic [24:0] carry_d;
-    logic [24:0] sum_e;
-    logic [24:0] carry_e;
-    logic [24:0] sum_f;
-    logic [24:0] carry_f;
     logic           zero;
+    logic [24:0]    scaled;
     corner_weight_t value;
 
-    assign normalized = product_value[b] << product_shift[b];
-
-    for (genvar k = 0; k < 8; k++) begin : g_row
-      assign rows[k] = attention_significand[k] ? (25'(normalized) << k) : '0;
-    end
-
-    assign sum_a   = rows[0] ^ rows[1] ^ rows[2];
-    assign carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
-    assign sum_b   = rows[3] ^ rows[4] ^ rows[5];
-    assign carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
-    assign sum_c   = sum_a ^ carry_a ^ sum_b;
-    assign carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
-    assign sum_d   = carry_b ^ rows[6] ^ rows[7];
-    assign carry_d = ((carry_b & rows[6]) | (carry_b & rows[7]) | (rows[6] & rows[7])) << 1;
-    assign sum_e   = sum_c ^ carry_c ^ sum_d;
-    assign carry_e = ((sum_c & carry_c) | (sum_c & sum_d) | (carry_c & sum_d)) << 1;
-    assign sum_f   = sum_e ^ carry_e ^ carry_d;
-    assign carry_f = ((sum_e & carry_e) | (sum_e & carry_d) | (carry_e & carry_d)) << 1;
-
-    assign zero = (product_value[b] == '0) || attention_zero;
+    assign scaled = product_sum[b] + product_carry[b];
+    assign zero   = product_empty[b] || attention_zero;
 
     assign value.zero        = zero;
     assign value.inf         = !zero && (attention_exponent == 8'hFF) && (attention_mantissa == '0);
     assign value.nan         = !zero && (attention_exponent == 8'hFF) && (attention_mantissa != '0);
     assign value.sign        = attention_sign;
     assign value.exponent    = attention_effective - 10'(product_shift[b]);
-    assign value.significand = sum_f + carry_f;
+    assign value.significand = scaled << product_shift[b];
     assign corner[b]         = value;
   end
 

@@ -1170,8 +1170,10 @@ module acrux_das_tb;
   // ===========================================================================
 
   initial begin
-    rst_n   = 1'b0;
-    presetn = 1'b0;
+    rst_n     = 1'b0;
+    presetn   = 1'b0;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
     #1;
     $display("test %s, seed %0d, clk %0.3f ns", test, seed, clk_period);
     load_case();
