@@ -119,22 +119,26 @@ Cycle  Unit             Work
 0      scheduler        token in stage 0, list address of the point presented
 1      weight unit      s1 registers valid, list word out of the SRAM, BF16 offsets
                         converted to fixed point
-2      weight unit      position, floor, fraction and hit check, miss registered
+2      weight unit      position, floor, fraction and hit check, miss registered,
+                        product frac_x * frac_y
 3      weight unit      bank addresses to the SRAMs (rd_valid, rd_buffer, rd_addr),
-                        weight factors wx * wy, freeze cycle of a missed point
+                        corner factors and their leading-zero count, freeze cycle
+                        of a missed point
 4      weight unit,     SRAM words out and captured beside the macros, corner
-       feature memory   weights formed and registered (s4_weight, s4_token)
+       feature memory   weights normalized and registered (s4_weight, s4_token)
 5      lanes            words and weights registered at each lane
-6, 7   lanes            corner products
-8-10   lanes            alignment, four-term sum, normalization, rounding to FP32
-11-13  lanes            FP32 accumulation, result registered for a last-point token
-14 on  output           BF16 rounding, beat assembly, FIFO write
+6, 7   lanes            corner products, exponent differences
+8      lanes            alignment with sticky bits
+9-11   lanes            four-term sum, normalization, rounding to FP32
+12-15  lanes            FP32 accumulation, result registered for a last-point token
+16 on  output           BF16 rounding, beat assembly, FIFO write
 ====== ================ ===========================================================
 
 The first token of a point reaches its accumulator within 16 cycles of its
 issue, which is the window that the replay rules of section 6 assume. A
 channel's accumulator is revisited every CYCLES_PER_PT cycles, at least every
-four, so the three accumulation cycles need no forwarding.
+four, so the four accumulation cycles need no forwarding. At eight lanes the
+accumulator is written in exactly the cycle in which it is read again.
 
 Each stage holds at most 20 to 25 gate levels at the slow corner. The 33-bit
 lane product takes two stages. In cycle 4 only the buffer select follows the

@@ -534,7 +534,8 @@ def case_arith():
     # Zero, Inf and NaN attention weights
     vectors = [[BF16_POS_INF, BF16_NAN, BF16_NEG_INF, BF16_MAX], [0, 0, 0, 0],
                [one, 0, one, one], [one, one, one, one], [0x8000, one, 0x0001, one],
-               [one, 0x0001, one, BF16_POS_INF], [BF16_NAN, one, one, BF16_NEG_NAN]]
+               [one, 0x0001, one, BF16_POS_INF], [BF16_NAN, one, one, BF16_NEG_NAN],
+               [0, one, one, one], [one, one, 0, one], [one, one, one, 0]]
     jobs.append(ArithJob(0x0000, 128, 64, vectors))
     jobs.append(ArithJob(0x8000, 10, 20, vectors))
     jobs.append(ArithJob(BF16_POS_INF, 128, 64, vectors, cancel=False))
