@@ -16,7 +16,9 @@ Run  Commit    Stage reached  WNS ps   TNS ns    Hold ps  Overflow  DRC       Ce
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 r01  28c5673   synthesis      \-       \-        \-       \-        \-        \-
 r02  e4a8240   placement      -352.9   -405.9    +30.2    \-        \-        9,151
+r03  3d9b887   placement      -12.2    -0.78     +22.9    \-        \-        9,619
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
-The records are r01_lanes.rst (cell count and the choice of LANES) and
-r02_first_placement.rst (the first placement at LANES = 2).
+The records are r01_lanes.rst (cell count and the choice of LANES),
+r02_first_placement.rst (the first placement at LANES = 2) and r03_retiming.rst
+(setup repair and the retimed RTL).

@@ -52,6 +52,42 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "reset pins, synchronized on assertion and release in each domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.xreq_q_reg", "u_regs.xack_q_reg", "u_regs.irq_q_reg"]
+reason = "APB request, acknowledge and interrupt levels, each into a two-flop das_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clkctl.u_rst_sync.sync_q_reg"]
+reason = "the core reset into the bridge's das_sync, which refuses accesses while it is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.addr_q[*]_reg", "u_apb.strb_q[*]_reg", "u_apb.wdata_q[*]_reg", "u_apb.write_q_reg"]
+reason = "request fields held while the request is high, read after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata_q[*]_reg", "u_regs.error_q_reg"]
+to     = ["u_apb.prdata_q[*]_reg", "u_apb.pslverr_q_reg"]
+reason = "response held while the acknowledge is high, captured after the synchronized acknowledge rises"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arsize", "axi_arburst", "axi_arid", "axi_arcache", "axi_arprot",
+          "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "fixed AXI attributes: one ID, 32-byte INCR bursts of at most 16 beats"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "axi_rid", "axi_rresp[0]"]
+reason = "the bridge takes a transfer in its setup phase; one AXI ID returns data in order; rresp[1] alone marks SLVERR and DECERR"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------

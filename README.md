@@ -10,18 +10,18 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 
 ![Placed layout](runs/place.png)
 
-**Status: not signed off.** The figures below come from commit e4a8240 and the
+**Status: not signed off.** The figures below come from commit 3d9b887 and the
 runs named beside them (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -352.9 ps at placement, ideal clocks | r02 |
+| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -12.2 ps at placement, ideal clocks | r03 |
 | Hold at SS and FF | slack >= 0 | not judged yet (no clock tree) | |
 | Throughput | at most 512 lane-cycles per head | 512 (256 cycles at 2 lanes) | bench workload |
 | Size | about 50,000 cells | 65,420 at synthesis (LANES = 2) | r01 |
-| Outline | rectangle 1.6:1, long east-west | 247.4 x 154.4 um | r02 |
-| Starting utilization | 54% | 54.5% after global placement | r02 |
-| SLVT share | at most 35% of cells | 0% | r02 |
+| Outline | rectangle 1.6:1, long east-west | core 250.5 x 156.6 um | r03 |
+| Starting utilization | 54% | 54.5% after global placement, 55.4% placed | r03 |
+| SLVT share | at most 35% of cells | 1.0% | r03 |
 | Static IR drop | at most 3% per rail | not measured | |
 | Idle power | at most 15% of full load | not measured | |
 | Signal layers | M1 to M7 | not routed yet | |
@@ -35,8 +35,8 @@ self-checking testbench, whose twelve runs pass on the RTL, with line and branch
 coverage and mutants passing; the four-state reset check; the constraints of
 both modes; the flow through placement with its floorplan checks.
 
-Open: setup timing (placed WNS -353 ps against the 5% bar of -47 ps), the clock
-tree, routing and GDS, and the whole sign-off run. Each open item is listed in
+Open: setup timing closure to zero (placed WNS -12.2 ps, within the 5% bar of
+-47 ps), the clock tree, routing and GDS, and the whole sign-off run. Each open item is listed in
 signoff/pending with its figure.
 
 ## Tools
