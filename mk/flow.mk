@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk    Physical flow of acrux_das through placement
+# flow.mk    Physical flow of acrux_das to the final GDS
 # ==============================================================================
 
 SHELL       := /bin/bash
@@ -31,9 +31,16 @@ FLOW_MACRO_HALO  ?= 2.0
 # Placement
 FLOW_PLACE_DENSITY ?= 0.60
 
+# Clock tree and repair
+FLOW_REPAIR_PASSES  ?= 100
+FLOW_HOLD_MARGIN_PS ?= 10
+
+# Global route capacity reduction on M2 to M7
+FLOW_GRT_ADJUSTMENT ?= 0.25
+
 export FLOW_THREADS FLOW_OUT FLOW_RTL FLOW_LANES FLOW_PLATFORM FLOW_LIB_DIR FLOW_SDC
 export FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_ASPECT FLOW_DIE_MARGIN FLOW_MACRO_HALO
-export FLOW_PLACE_DENSITY
+export FLOW_PLACE_DENSITY FLOW_REPAIR_PASSES FLOW_HOLD_MARGIN_PS FLOW_GRT_ADJUSTMENT
 
 OPENROAD        := openroad -no_init -exit -threads $(FLOW_THREADS)
 OPENROAD_PYTHON := openroad -no_init -exit -python
@@ -41,6 +48,7 @@ STAMP           := scripts/flow_stamp.sh
 CLOCK           := date +%s
 
 FLOW_TCL   := flow/common.tcl
+LATE_TCL   := flow/common.tcl flow/corners.tcl
 RTL_FILES  := $(sort $(wildcard $(FLOW_RTL)/*.sv))
 SDC_FILES  := sdc/acrux_das_func.sdc sdc/acrux_das_shift.sdc
 
@@ -52,32 +60,44 @@ define timed
 	echo "$(1) $$(( $$($(CLOCK)) - start )) s, $(FLOW_THREADS) threads" >> $(FLOW_OUT)/run_times.txt
 endef
 
-.PHONY: synth floorplan pdn scan place ci-flow check-floorplan FORCE
+.PHONY: synth floorplan pdn scan stitch place cts grt route final scan-check
+.PHONY: ci-flow check-floorplan FORCE
 FORCE:
 
 synth:     $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 pdn:       $(FLOW_OUT)/2_pdn.odb
 scan:      $(FLOW_OUT)/2_scan.odb
+stitch:    $(FLOW_OUT)/3_stitch.odb
 place:     $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.png
+cts:       $(FLOW_OUT)/4_cts.odb
+grt:       $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.png
+route:     $(FLOW_OUT)/5_route.odb
+final:     $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.png \
+           $(FLOW_OUT)/6_final.scan.tsv $(FLOW_OUT)/5_1_grt.png
 
 # ------------------------------------------------------------------------------
 # Kit Liberty, uncompressed for Yosys and ABC
 # ------------------------------------------------------------------------------
 
-LIB_GROUPS := AO INVBUF OA SIMPLE SEQ
+# Synthesis and placement read SS. Repair from the clock tree on reads SS
+# and FF together, so that hold is fixed at the fast corner.
+LIB_GROUPS  := AO INVBUF OA SIMPLE SEQ
+LIB_CORNERS := SS FF
 
 $(FLOW_OUT)/lib.stamp: FORCE
-	@$(STAMP) $@ "$(FLOW_PLATFORM) $(LIB_GROUPS)"
+	@$(STAMP) $@ "$(FLOW_PLATFORM) $(LIB_GROUPS) $(LIB_CORNERS)"
 
 $(FLOW_LIB_DIR)/done: $(FLOW_OUT)/lib.stamp
 	rm -rf $(FLOW_LIB_DIR)
 	mkdir -p $(FLOW_LIB_DIR)
 	for group in $(LIB_GROUPS); do \
 	  for vt in LVT RVT SLVT; do \
-	    for file in $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_SS_*; do \
-	      name=$$(basename $$file .gz); \
-	      if [[ $$file == *.gz ]]; then zcat $$file > $(FLOW_LIB_DIR)/$$name; else cp $$file $(FLOW_LIB_DIR)/$$name; fi; \
+	    for corner in $(LIB_CORNERS); do \
+	      for file in $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$${corner}_*; do \
+	        name=$$(basename $$file .gz); \
+	        if [[ $$file == *.gz ]]; then zcat $$file > $(FLOW_LIB_DIR)/$$name; else cp $$file $(FLOW_LIB_DIR)/$$name; fi; \
+	      done; \
 	    done; \
 	  done; \
 	done
@@ -133,8 +153,16 @@ $(FLOW_OUT)/gpl.stamp: $(FLOW_OUT)/2_scan.odb FORCE
 $(FLOW_OUT)/3_gpl.odb: $(FLOW_OUT)/gpl.stamp
 	$(call timed,3_gpl,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW_OUT)/place.stamp: $(FLOW_OUT)/3_gpl.odb FORCE
-	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/3_gpl.odb $(FLOW_TCL) flow/place.tcl $(SDC_FILES)
+# Chains are stitched by location once global placement has put the flops
+$(FLOW_OUT)/stitch.stamp: $(FLOW_OUT)/3_gpl.odb FORCE
+	@$(STAMP) $@ "" $(FLOW_OUT)/3_gpl.odb $(FLOW_OUT)/2_scan.tsv scripts/scan_stitch.py
+
+$(FLOW_OUT)/3_stitch.odb: $(FLOW_OUT)/stitch.stamp
+	$(call timed,3_stitch,$(OPENROAD_PYTHON) scripts/scan_stitch.py $(FLOW_OUT)/3_gpl.odb $@ \
+	  $(FLOW_OUT)/2_scan.tsv $(FLOW_OUT)/3_stitch.tsv)
+
+$(FLOW_OUT)/place.stamp: $(FLOW_OUT)/3_stitch.odb FORCE
+	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/3_stitch.odb $(FLOW_TCL) flow/place.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.stamp
 	$(call timed,3_place,$(OPENROAD) flow/place.tcl)
@@ -142,11 +170,96 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.stamp
 $(FLOW_OUT)/image.stamp: $(FLOW_OUT)/3_place.odb FORCE
 	@$(STAMP) $@ "" $(FLOW_OUT)/3_place.odb flow/image.tcl
 
-# The picture needs an X display, which xvfb-run gives
+# The pictures need an X display, which xvfb-run gives. Each is drawn from
+# one database in one view: placement, congestion or routing.
+define picture
+	FLOW_IMAGE_DB=$(1) FLOW_IMAGE_PNG=$(2) FLOW_IMAGE_VIEW=$(3) \
+	  xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -threads $(FLOW_THREADS) -gui flow/image.tcl \
+	  > $(2:.png=.image.log) 2>&1
+	test -s $(2)
+endef
+
 $(FLOW_OUT)/3_place.png: $(FLOW_OUT)/image.stamp
-	FLOW_IMAGE_DB=$(FLOW_OUT)/3_place.odb FLOW_IMAGE_PNG=$@ \
-	  xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -gui flow/image.tcl > $(FLOW_OUT)/3_place.image.log 2>&1
-	test -s $@
+	$(call picture,$(FLOW_OUT)/3_place.odb,$@,placement)
+
+# ------------------------------------------------------------------------------
+# 4. Clock tree
+# ------------------------------------------------------------------------------
+
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/3_place.odb $(FLOW_LIB_DIR)/done FORCE
+	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_HOLD_MARGIN_PS)" \
+	  $(FLOW_OUT)/3_place.odb $(LATE_TCL) flow/cts.tcl scripts/clock_report.tcl $(SDC_FILES)
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
+	$(call timed,4_cts,$(OPENROAD) flow/cts.tcl)
+
+# ------------------------------------------------------------------------------
+# 5. Global and detailed route
+# ------------------------------------------------------------------------------
+
+$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/4_cts.odb FORCE
+	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_GRT_ADJUSTMENT)" \
+	  $(FLOW_OUT)/4_cts.odb $(LATE_TCL) flow/global_route.tcl $(SDC_FILES)
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/grt.stamp
+	$(call timed,5_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_OUT)/5_1_grt.png: $(FLOW_OUT)/5_1_grt.odb flow/image.tcl
+	$(call picture,$(FLOW_OUT)/5_1_grt.odb,$@,congestion)
+
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/5_1_grt.odb FORCE
+	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/5_1_grt.odb $(LATE_TCL) flow/route.tcl
+
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.stamp
+	$(call timed,5_route,$(OPENROAD) flow/route.tcl)
+
+# ------------------------------------------------------------------------------
+# 6. Final database, GDS and scan chains
+# ------------------------------------------------------------------------------
+
+$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/5_route.odb FORCE
+	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/5_route.odb $(LATE_TCL) flow/final.tcl \
+	  scripts/clock_report.tcl scripts/flow_figures.tcl $(SDC_FILES)
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp
+	$(call timed,6_final,$(OPENROAD) flow/final.tcl)
+
+# Chain lengths and inversions as traced in the final database, for the
+# shift simulation
+$(FLOW_OUT)/6_final.scan.tsv: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/3_stitch.tsv scripts/scan_trace.py
+	$(call timed,6_scan,$(OPENROAD_PYTHON) scripts/scan_trace.py $< $(FLOW_OUT)/3_stitch.tsv $@)
+
+# KLayout reads the LEFs named in the technology file relative to the DEF's
+# folder, and a GDS streamed with wrong paths loses its vias with only a
+# warning, so the file is written next to the DEF. The SRAM abstracts have
+# no GDS and stay empty cells.
+KLAYOUT_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef
+KLAYOUT_GDS  := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_OUT)/klayout.lyt: $(FLOW_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_OUT)
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/klayout.lyt
+	$(call timed,6_gds,GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz \
+	  -rd design_name=acrux_das \
+	  -rd in_def=$(FLOW_OUT)/6_final.def \
+	  -rd in_files="$(KLAYOUT_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$(FLOW_OUT)/6_final.tmp.gds \
+	  -rd tech_file=$(FLOW_OUT)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+	mv $(FLOW_OUT)/6_final.tmp.gds $@
+
+$(FLOW_OUT)/6_final.png: $(FLOW_OUT)/6_final.odb flow/image.tcl
+	$(call picture,$(FLOW_OUT)/6_final.odb,$@,routing)
+
+# Shift through every chain of the final netlist
+scan-check: $(FLOW_OUT)/6_final.scan.tsv
+	bash scripts/scan_shift_check.sh $(FLOW_OUT)/6_final.v $< $(FLOW_OUT)/scan_shift
 
 # ------------------------------------------------------------------------------
 # Checks for CI

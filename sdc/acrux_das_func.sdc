@@ -78,15 +78,22 @@ set_input_delay  {*}$core_clock -min 0   [get_ports res_ready]
 set_output_delay {*}$core_clock -max 470 $res_outputs
 set_output_delay {*}$core_clock -min 0   $res_outputs
 
-# Scan ports carry no functional data, so they get half a period
-set_input_delay  {*}$core_clock -max 469 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 469 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+# Scan ports carry no functional data, so they get half a period. Chains
+# 0 to 14 shift clk registers, chain 15 the pclk registers.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$core_clock -max 469 $core_scan_in
+set_input_delay  {*}$core_clock -min 0   $core_scan_in
+set_output_delay {*}$core_clock -max 469 $core_scan_out
+set_output_delay {*}$core_clock -min 0   $core_scan_out
 
-# APB and interrupt, half of pclk
-set apb_inputs  [get_ports apb_* -filter "direction == input"]
-set apb_outputs [get_ports {apb_* irq} -filter "direction == output"]
+# APB, interrupt and the pclk scan chain, half of pclk
+set apb_inputs  [get_ports {apb_* scan_in[15]} -filter "direction == input"]
+set apb_outputs [get_ports {apb_* irq scan_out[15]} -filter "direction == output"]
 set_input_delay  {*}$apb_clock -max 5000 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs

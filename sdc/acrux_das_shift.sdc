@@ -56,16 +56,23 @@ set core_clock [at_mean_arrival clk]
 set apb_clock  [at_mean_arrival pclk]
 
 # In test mode each reset pin drives its domain's resets directly, so both
-# are timed like the data inputs of their domain
-set core_inputs  [get_ports {rst_n desc_* axi_* res_* scan_in*} -filter "direction == input"]
-set core_outputs [get_ports {desc_* axi_* res_* scan_out*} -filter "direction == output"]
+# are timed like the data inputs of their domain. Chain 15 shifts the pclk
+# registers.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set core_inputs  [concat [get_ports {rst_n desc_* axi_* res_*} -filter "direction == input"] $core_scan_in]
+set core_outputs [concat [get_ports {desc_* axi_* res_*} -filter "direction == output"] $core_scan_out]
 set_input_delay  {*}$core_clock -max 5000 $core_inputs
 set_input_delay  {*}$core_clock -min 0    $core_inputs
 set_output_delay {*}$core_clock -max 5000 $core_outputs
 set_output_delay {*}$core_clock -min 0    $core_outputs
 
-set apb_inputs  [get_ports {presetn apb_*} -filter "direction == input"]
-set apb_outputs [get_ports {apb_* irq} -filter "direction == output"]
+set apb_inputs  [get_ports {presetn apb_* scan_in[15]} -filter "direction == input"]
+set apb_outputs [get_ports {apb_* irq scan_out[15]} -filter "direction == output"]
 set_input_delay  {*}$apb_clock -max 5000 $apb_inputs
 set_input_delay  {*}$apb_clock -min 0    $apb_inputs
 set_output_delay {*}$apb_clock -max 5000 $apb_outputs

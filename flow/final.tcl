@@ -1,0 +1,49 @@
+# ==============================================================================
+# final.tcl    Final database, netlist, DEF, reports and figures
+# ==============================================================================
+
+source [file dirname [info script]]/corners.tcl
+set out $::env(FLOW_OUT)
+set scripts [file dirname [info script]]/../scripts
+
+read_corner_liberty
+read_db $out/5_route.odb
+read_built_sdc $::env(FLOW_SDC)
+set_kit_rc
+set_clock_rc
+
+# Parasitics come from the global route estimate, since the sign-off run
+# extracts the routed wires itself
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The netlist leaves out the cells without logic, for gate simulation
+set physical {TAPCELL_ASAP7_75t_R}
+foreach vt {L R SL} {
+  lappend physical FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -remove_cells $physical $out/6_final.v
+write_def $out/6_final.def
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set report $out/6_final.rpt
+write_slack_summary $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes ff -group_path_count 20 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+
+source $scripts/clock_report.tcl
+write_clock_report $out/6_final.clock.rpt 6_final
+
+source $scripts/flow_figures.tcl
+write_final_figures $out/6_final.figures 6_final $out/5_1_grt.rpt $out/5_route.figures
+
+write_db $out/6_final.odb

@@ -1,0 +1,81 @@
+# ==============================================================================
+# global_route.tcl    Global route, congestion, antennas and timing
+# ==============================================================================
+
+source [file dirname [info script]]/corners.tcl
+set out $::env(FLOW_OUT)
+
+read_corner_liberty
+read_db $out/4_cts.odb
+read_built_sdc $::env(FLOW_SDC)
+free_scan_enable
+set_kit_rc
+set_clock_rc
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# M1 serves pin access only, M8 and M9 carry the supply straps
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(FLOW_GRT_ADJUSTMENT)
+
+# Congestion is allowed here only so that its report and picture are
+# written. The stage fails below on any overflow.
+set congestion $out/5_1_grt.congestion.rpt
+file delete -force $congestion
+utl::teeStringBegin
+global_route \
+  -congestion_report_file $congestion \
+  -congestion_iterations 50 \
+  -allow_congestion \
+  -verbose
+set messages [utl::teeStringEnd]
+
+set overflow -1
+foreach line [split $messages \n] {
+  if {[regexp {^Total\s+(.*)$} $line -> columns]} {
+    set overflow [lindex $columns end]
+  }
+}
+if {![string is integer -strict $overflow]} {
+  error "no overflow total in the global route report"
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# The ASAP7 technology LEF has no antenna rules and the kit no diode, so the
+# check is run for the record and jumpers are the only repair there is
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only
+  set antenna_nets [check_antennas]
+}
+
+# ------------------------------------------------------------------------------
+# Timing with global route parasitics
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+set report $out/5_1_grt.rpt
+write_slack_summary $report
+set handle [open $report a]
+puts $handle [format "%-22s %10d" overflow $overflow]
+puts $handle [format "%-22s %10d" antenna_nets $antenna_nets]
+close $handle
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+
+# A failed route is kept under another name, so that make never takes it
+# for a finished stage
+if {$overflow != 0 || $antenna_nets > 0} {
+  write_db $out/5_1_grt.failed.odb
+  error "global route left $overflow overflow and $antenna_nets antenna nets, see $congestion"
+}
+write_db $out/5_1_grt.odb
