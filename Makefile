@@ -35,7 +35,7 @@ xprop:
 	bash scripts/xprop_check.sh
 
 signoff-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early:
 	signoff run $(SIGNOFF_CFG) --early build/flow/3_gpl.odb --out build/signoff/early
@@ -44,9 +44,16 @@ signoff-early:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
+# The command and the project's own scripts all run; any failure fails the target
 signoff: final
-	signoff run $(SIGNOFF_CFG)
+	@status=0; \
+	signoff run $(SIGNOFF_CFG) || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory scan-check || status=1; \
+	$(MAKE) --no-print-directory idle-power POWER_SPEF=build/signoff/acrux_das/parasitics/SS.spef || status=1; \
+	exit $$status
 
 include mk/model.mk
 include mk/bench.mk
 include mk/flow.mk
+include mk/power.mk

@@ -664,7 +664,12 @@ SLVT cells                      at most 35% of cells
 =============================== ================================================
 
 Both idle and full-load power are taken from windows of the workload run, which
-prints their start and end times. The nine macros at 3.5 mW draw 31.5 mW, about
+prints their start and end times. In the idle window no port offers a transfer,
+and the data lines of the descriptor input and of the R channel hold their last
+value, as a producer and an interconnect with nothing to send leave them. The
+project's script scripts/idle_power.sh simulates the workload on the gate-level
+netlist, records the activity of each window and compares standard-cell power
+at SS. The nine macros at 3.5 mW draw 31.5 mW, about
 50 mA at 0.63 V, and the grid of section 11 carries it across the memory row on
 M5. The SRAM figure is an assumption, because the fakeram views are
 typical-only, so the IR result is an estimate. Synthesis maps with LVT and RVT

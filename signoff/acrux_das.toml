@@ -53,12 +53,6 @@ modes  = ["func"]
 reason = "reset pins, synchronized on assertion and release in each domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test mode hands each domain's reset to its pin, which the tester holds high while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.xreq_q_reg", "u_regs.xack_q_reg", "u_regs.irq_q_reg"]
 reason = "APB request, acknowledge and interrupt levels, each into a two-flop das_sync"

@@ -283,6 +283,7 @@ module acrux_das_tb;
   // AXI memory
   // ===========================================================================
 
+  logic   ports_quiet = 1'b0;
   int     axi_bursts_out;
   int     axi_error_beats;
   longint axi_first_error;
@@ -296,6 +297,7 @@ module acrux_das_tb;
     .ar_gaps           (ar_gaps),
     .r_gaps            (r_gaps),
     .core_reset        (core_reset),
+    .quiet             (ports_quiet),
     .araddr            (axi_araddr),
     .arlen             (axi_arlen),
     .arsize            (axi_arsize),
@@ -351,7 +353,8 @@ module acrux_das_tb;
         desc_data  <= desc_lines[next];
       end else begin
         desc_valid <= 1'b0;
-        desc_data  <= random_next(desc_random);
+        if (!ports_quiet)
+          desc_data <= random_next(desc_random);
       end
     end
   end
@@ -765,8 +768,10 @@ module acrux_das_tb;
     per_head = head_cycles();
     end_checks(32'd0, expect_total / 4, MISSES_NONE);
 
-    // Idle tail with the clock running and no descriptors
-    idle_start = $realtime;
+    // Idle tail with the clock running and no descriptors. The producer and
+    // the interconnect offer nothing, and their data lines hold still.
+    ports_quiet = 1'b1;
+    idle_start  = $realtime;
     while ($realtime - idle_start < real'(IDLE_TAIL_NS)) begin
       @(posedge clk);
       if (axi_activity || res_valid)

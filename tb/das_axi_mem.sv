@@ -14,6 +14,7 @@ module das_axi_mem
   input  logic         ar_gaps,
   input  logic         r_gaps,
   input  logic         core_reset,
+  input  logic         quiet,
 
   // AR channel
   input  logic [39:0]  araddr,
@@ -230,10 +231,14 @@ module das_axi_mem
           end
         end else begin
           rvalid <= 1'b0;
-          rlast  <= 1'(random_next(random_state));
-          rresp  <= 2'(random_next(random_state));
-          rdata  <= {random_next(random_state), random_next(random_state),
-                     random_next(random_state), random_next(random_state)};
+
+          // Lines carry noise without valid, except on a quiet interconnect
+          if (!quiet) begin
+            rlast  <= 1'(random_next(random_state));
+            rresp  <= 2'(random_next(random_state));
+            rdata  <= {random_next(random_state), random_next(random_state),
+                       random_next(random_state), random_next(random_state)};
+          end
         end
       end
 
