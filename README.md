@@ -10,34 +10,43 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 
 ![Placed layout](runs/place.png)
 
-**Status: not signed off.** The figures below come from commit 3d9b887 and the
-runs named beside them (runs/runs.rst).
+**Status: not signed off.** The table gives the specification's targets against
+the figures of the runs named beside them (runs/runs.rst). Timing, clock and
+layout figures come from commit 2afb48b, the others from the commit named in the
+run record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -12.2 ps at placement, ideal clocks | r03 |
-| Hold at SS and FF | slack >= 0 | not judged yet (no clock tree) | |
+| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -12.2 ps placed; -145.9 ps after the clock tree | r03, r04 |
+| Hold at SS and FF | slack >= 0 | -161.4 ps at SS, -119.8 ps at FF after the tree | r04 |
+| Clock skew at port registers | within 46.9 ps of the mean | 144.1 ps worst at SS | r04 |
 | Throughput | at most 512 lane-cycles per head | 512 (256 cycles at 2 lanes) | bench workload |
-| Size | about 50,000 cells | 65,420 at synthesis (LANES = 2) | r01 |
-| Outline | rectangle 1.6:1, long east-west | core 250.5 x 156.6 um | r03 |
-| Starting utilization | 54% | 54.5% after global placement, 55.4% placed | r03 |
-| SLVT share | at most 35% of cells | 1.0% | r03 |
-| Static IR drop | at most 3% per rail | not measured | |
-| Idle power | at most 15% of full load | not measured | |
-| Signal layers | M1 to M7 | not routed yet | |
+| Size | about 50,000 cells | 66,309 at synthesis (LANES = 2) | r01, r04 |
+| Outline | rectangle 1.6:1, long east-west | die 254.8 x 160.9 um, core 250.5 x 156.6 um | r03 |
+| Starting utilization | 54% | 54.5% after global placement | r03 |
+| SLVT share | at most 35% of cells | 1.0% placed | r03 |
+| Idle power | at most 15% of full load | 18.6% on the placed netlist before the idle tail was made quiet | r05 |
+| Static IR drop | at most 3% per rail | not measured on a routed database yet | |
+| Signal layers | M1 to M7 | global route without overflow on M2 to M7 | r04 |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review table; the protocol
 model check of the scheduler (make model); the bit-exact reference model; the
 full RTL at LANES = 2 with every unit and all nine SRAM macros; the
-self-checking testbench, whose twelve runs pass on the RTL, with line and branch
-coverage and mutants passing; the four-state reset check; the constraints of
-both modes; the flow through placement with its floorplan checks.
+self-checking testbench, whose twelve runs pass on the RTL and at LANES = 4 and
+8 (make bench-lanes), with coverage and mutants passing; the four-state reset
+check; the constraints of both modes; placement within 5% of the period;
+gate-level runs, equivalence, structure, grid and macro checks on the netlist
+after the clock tree; the scan shift check through all sixteen chains.
 
-Open: setup timing closure to zero (placed WNS -12.2 ps, within the 5% bar of
--47 ps), the clock tree, routing and GDS, and the whole sign-off run. Each open item is listed in
-signoff/pending with its figure.
+RTL freeze: the RTL is frozen at commit 3d9b887. A later RTL change needs a
+reason from a report, a review or a failing test, stated in its commit message.
+
+Open: the clock tree, which clocks the gates 450 ps ahead of the registers and
+leaves setup, hold and port skew failing (r04); detailed routing, GDS and the
+whole sign-off run; idle power and IR drop on the routed netlist. Each open item
+stands in signoff/pending with its figure.
 
 ## Tools
 
@@ -53,19 +62,22 @@ The test command, which CI runs:
     make ci
 
 It runs the model's self-test, the four-state reset check, the sign-off checks
-lock, design, bench and mutants, the flow through global placement with its
-checks, the early sign-off of the placed database, and the floorplan checks.
-The last line counts the steps that passed and failed.
+lock, design, bench, coverage and mutants, the flow through global placement
+with its checks, the early sign-off of the placed database, and the floorplan
+checks. The last line counts the steps that passed and failed.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid, scan swap, placement into build/flow |
+| `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement into build/flow |
+| `make -f mk/flow.mk final` | clock tree, routing, final database and GDS |
+| `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
 | `make bench-lanes` | the testbench at LANES = 4 and 8 |
 | `make model` | the Murphi models of the scheduler (outside CI) |
 | `make xprop` | the four-state reset check |
-| `make signoff` | every stage to GDS, then the whole sign-off |
+| `make scan-check` | a shift through every scan chain of the final netlist |
+| `make idle-power` | idle against full-load standard-cell power from the workload run |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt
 from committed files.
@@ -77,7 +89,7 @@ from committed files.
 | rtl/ | SystemVerilog RTL, top acrux_das, package das_pkg |
 | tb/ | the self-checking testbench |
 | model/ | reference model, case generator and Murphi models |
-| tests/ | generated cases (tests/cases) and the reset-check bench |
+| tests/ | generated cases (tests/cases) and the benches of the own checks |
 | sdc/ | constraints of the func and shift modes |
 | flow/, scripts/, mk/ | flow stages, OpenDB scripts and make fragments |
 | signoff/ | sign-off configuration, locked limits and open items |
