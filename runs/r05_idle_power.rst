@@ -30,7 +30,27 @@ testbench does so in the idle tail of the workload run (commit 8cf4e83); it stil
 drives noise on those lines in every other cycle without valid, so that the
 design's disregard of them stays tested.
 
-The figures rest on an ideal clock, so the clock-tree power, most of the idle
-power, is missing from both windows. The SRAM views are typical-only, so the
-macro figures are estimates. The measurement is repeated on the netlist after
-the clock tree.
+These figures rest on an ideal clock, so the clock-tree power was missing from
+both windows. The measurement was repeated on the netlist after the clock tree
+(build/flow/4_cts.odb of r04, testbench of commit 8cf4e83, placement
+parasitics, SS). 86,873 of 87,193 nets took their activity from the simulation.
+The script printed::
+
+   POWER busy 27.5152 mW, idle 3.3311 mW, ratio 12.11% (limit 15%)
+   POWER PASS
+
+The figures before and after are given below.
+
+==================== ================= ==================
+Figure               Placed, noisy     After tree, quiet
+==================== ================= ==================
+Busy standard cells  17.582 mW         27.515 mW
+Idle standard cells  3.267 mW          3.331 mW
+Ratio                18.58%            12.11%
+==================== ================= ==================
+
+The clock tree adds about 10 mW in the busy window and little when idle,
+because the root gates close and take their branches with them. The
+parasitics are the placement estimate, not extracted wires, and the SRAM views
+are typical-only, so the macro figures are estimates. The figure is repeated on
+the routed netlist with extracted parasitics as part of make signoff.

@@ -25,7 +25,7 @@ run record.
 | Outline | rectangle 1.6:1, long east-west | die 254.8 x 160.9 um, core 250.5 x 156.6 um | r03 |
 | Starting utilization | 54% | 54.5% after global placement | r03 |
 | SLVT share | at most 35% of cells | 1.0% placed | r03 |
-| Idle power | at most 15% of full load | 18.6% on the placed netlist before the idle tail was made quiet | r05 |
+| Idle power | at most 15% of full load | 12.1% after the clock tree (placement parasitics) | r05 |
 | Static IR drop | at most 3% per rail | not measured on a routed database yet | |
 | Signal layers | M1 to M7 | global route without overflow on M2 to M7 | r04 |
 
