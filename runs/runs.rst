@@ -19,9 +19,11 @@ r02  e4a8240   placement      -352.9   -405.9    +30.2    \-        \-        9,
 r03  3d9b887   placement      -12.2    -0.78     +22.9    \-        \-        9,619
 r04  2afb48b   global route   -365.4   -99.8     -165.3   0         \-        \-
 r05  8cf4e83   clock tree     \-       \-        \-       \-        \-        \-
+r06  f2d5183   clock tree     -21.2    -0.24     +9.0     \-        \-        \-
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
 r02_first_placement.rst (the first placement at LANES = 2), r03_retiming.rst
 (setup repair and the retimed RTL), r04_clock_tree.rst (the first clock tree
-and global route) and r05_idle_power.rst (idle power, 12.1% after the tree).
+and global route) r05_idle_power.rst (idle power, 12.1% after the tree) and
+r06_clock_tree_study.rst (a balanced tree with a hand-built trunk).

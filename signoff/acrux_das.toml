@@ -2,8 +2,9 @@
 # acrux_das.toml    Sign-off configuration of the Acrux-DAS macro
 # ==============================================================================
 
-include = "signoff/acrux_das.limits.toml"
-design  = "design.json"
+include  = "signoff/acrux_das.limits.toml"
+design   = "design.json"
+patience = 3                          # about 70,000 cells and nine macros
 
 [files]
 synth = "build/flow/1_synth.v"
