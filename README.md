@@ -43,8 +43,11 @@ after the clock tree; the scan shift check through all sixteen chains.
 RTL freeze: the RTL is frozen at commit 3d9b887. A later RTL change needs a
 reason from a report, a review or a failing test, stated in its commit message.
 
-Open: the clock tree, which clocks the gates 450 ps ahead of the registers and
-leaves setup, hold and port skew failing (r04); detailed routing, GDS and the
+Open: the clock tree of the flow, which clocks the gates 450 ps ahead of the
+registers and leaves setup, hold and port skew failing (r04). A study of five
+trees (r06) found one with a hand-built trunk and aligned gated branches that
+gives setup -21.2 ps, hold +9.0 ps at SS and +0.1 ps at FF and port skew 50 ps;
+it is not yet the flow's tree. Also open: detailed routing, GDS and the
 whole sign-off run; idle power and IR drop on the routed netlist. Each open item
 stands in signoff/pending with its figure.
 
