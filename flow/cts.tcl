@@ -19,10 +19,8 @@ set to_dbu [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 
 # The root gates and their enable flops form one cluster under the clk pin,
-# gates in the top row and flops in the row below, so the tree starts from
-# the middle of the north edge and every gated branch has the same trunk.
-# The builder still clocks the gates about 450 ps ahead of the registers,
-# so each enable has only half a period to reach its gate.
+# gates in the second row and flops in the row below, with the trunk
+# buffers in the top row
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -92,38 +90,167 @@ place_row $enable_cells $pin_x [expr {$top - $row_height}]
 puts "[llength $root_gates] root gates and [llength $enable_cells] enable cells placed under the clk pin"
 
 # ------------------------------------------------------------------------------
-# Clock tree
+# Synthesis clock gates
 # ------------------------------------------------------------------------------
+
+# Each gate from synthesis goes to the centroid of its registers, so that
+# its branch is one local tree. The SRAM wrapper gates stay where placed.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $root_gates} {
+    continue
+  }
+  if {[string match *u_clk_gate* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "$moved synthesis clock gates placed at their registers"
+
+# ------------------------------------------------------------------------------
+# Clock trunk
+# ------------------------------------------------------------------------------
+
+# The clk pin drives one BUFx16f, whose net (clk_trunk) takes the root gates
+# and a second BUFx16f. That one drives clk_free, every other clk sink. The
+# builder is given clk_free and the gate outputs only, so every gated branch
+# starts one buffer from the pin instead of three levels down an H-tree.
+set db [ord::get_db]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set clock_net [$block findNet clk]
+set trunk_net [odb::dbNet_create $block clk_trunk]
+set free_net [odb::dbNet_create $block clk_free]
+$trunk_net setSigType CLOCK
+$free_net setSigType CLOCK
+set trunk_buffer [odb::dbInst_create $block $trunk_master clk_trunk_buf]
+set free_buffer [odb::dbInst_create $block $trunk_master clk_free_buf]
+
+set sinks [$clock_net getITerms]
+foreach term $sinks {
+  set inst [$term getInst]
+  $term disconnect
+  if {$inst in $root_gates} {
+    $term connect $trunk_net
+  } else {
+    $term connect $free_net
+  }
+}
+[$trunk_buffer findITerm A] connect $clock_net
+[$trunk_buffer findITerm Y] connect $trunk_net
+[$free_buffer findITerm A] connect $trunk_net
+[$free_buffer findITerm Y] connect $free_net
+place_row [list $trunk_buffer $free_buffer] $pin_x [expr {[$core yMax] - $row_height}]
+puts "clock trunk: [llength $root_gates] root gates on clk_trunk, [expr {[llength $sinks] - [llength $root_gates]}] sinks on clk_free"
+
+# Root gates to ICGx5 L and the others to ICGx2 L. An ICGx1 root gate
+# alone took 136 ps with its branch as load.
+foreach gate $root_gates {
+  $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+    incr swapped
+  }
+}
+puts "root gates to ICGx5_ASAP7_75t_L, $swapped clock gates to ICGx2_ASAP7_75t_L"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# Each SRAM hangs alone behind its wrapper gate, so the builder makes no
-# macro tree: the gate is clocked like any other clock gate, and the latency
-# balancing pads its branch to the registers' insertion delay. The SRAM
-# pins stay connected, because taken off their nets during the build they
-# hid those branches from the balancing, which then clocked the SRAMs
-# 450 ps ahead of their address registers.
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# One tree for each of clk_free, pclk and every gate output. Given nets, the
+# builder balances no latency between them, which the alignment below does.
+set clock_nets {clk_free pclk}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend clock_nets [$net getName]
+    }
+  }
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -repair_clock_nets
-
-# ------------------------------------------------------------------------------
-# Timing repair
-# ------------------------------------------------------------------------------
+  -repair_clock_nets \
+  -clk_nets [join $clock_nets " "]
 
 read_built_sdc $::env(FLOW_SDC)
 free_scan_enable
 estimate_parasitics -placement
 
+source [file dirname [info script]]/../scripts/clock_report.tcl
+write_clock_report $out/4_cts.tree.clock.rpt 4_cts_tree
+
+# ------------------------------------------------------------------------------
+# Branch alignment
+# ------------------------------------------------------------------------------
+
+# Every group of registers is delayed to the latest group mean at SS. The
+# first pass places HB4xp67 only where a group is over 250 ps short, and
+# one stage each, because two in series came to 452 ps instead of 180.
+# BUFx2 R passes (about 22 ps a stage in place) close the rest, with the
+# stage estimate lowered as the groups come closer.
+source [file dirname [info script]]/../scripts/clock_balance.tcl
+set target [clock_group_summary "before alignment"]
+set pass 0
+foreach {cell stage_ps} {
+  HB4xp67_ASAP7_75t_R 250
+  BUFx2_ASAP7_75t_R   34
+  BUFx2_ASAP7_75t_R   30
+  BUFx2_ASAP7_75t_R   28
+} {
+  incr pass
+  clock_balance_pass $target $cell $stage_ps p$pass
+  estimate_parasitics -placement
+  clock_group_summary "after alignment pass $pass"
+}
+puts "alignment: $clock_balance_count cells"
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+set_placement_padding -global -left 1 -right 1
+estimate_parasitics -placement
+write_clock_report $out/4_cts.aligned.clock.rpt 4_cts_aligned
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
 # Setup first, at both corners. The RTL may still miss the period by a
 # wide margin, so the total is worked only on the worst tenth of endpoints.
 repair_timing -setup -repair_tns 10 -max_passes $::env(FLOW_REPAIR_PASSES)
 
-# Hold, worst at FF, with a margin for the difference to extracted wires
+# Hold, worst at FF, with a margin for the difference to extracted wires.
+# The HB delay cells are allowed for hold repair alone, where one cell
+# covers a deficit that would take a chain of buffers.
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN_PS)
 
 # Hold buffers crowd the register banks, where the one-site padding can
@@ -152,5 +279,4 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack \
 report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 
-source [file dirname [info script]]/../scripts/clock_report.tcl
 write_clock_report $out/4_cts.clock.rpt 4_cts
