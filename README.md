@@ -11,15 +11,14 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 ![Placed layout](runs/place.png)
 
 **Status: not signed off.** The table gives the specification's targets against
-the figures of the runs named beside them (runs/runs.rst). Timing, clock and
-layout figures come from commit 2afb48b, the others from the commit named in the
-run record.
+the figures of the runs named beside them (runs/runs.rst). Clock-tree figures
+come from commit ba7246a, the others from the commit named in each run record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -12.2 ps placed; -145.9 ps after the clock tree | r03, r04 |
-| Hold at SS and FF | slack >= 0 | -161.4 ps at SS, -119.8 ps at FF after the tree | r04 |
-| Clock skew at port registers | within 46.9 ps of the mean | 144.1 ps worst at SS | r04 |
+| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -12.2 ps placed; -21.2 ps after the clock tree | r03, r07 |
+| Hold at SS and FF | slack >= 0 | +9.0 ps at SS, +0.1 ps at FF after the tree | r07 |
+| Clock skew at port registers | within 46.9 ps of the mean | 49.8 ps worst, 5 registers outside | r07 |
 | Throughput | at most 512 lane-cycles per head | 512 (256 cycles at 2 lanes) | bench workload |
 | Size | about 50,000 cells | 66,309 at synthesis (LANES = 2) | r01, r04 |
 | Outline | rectangle 1.6:1, long east-west | die 254.8 x 160.9 um, core 250.5 x 156.6 um | r03 |
@@ -43,11 +42,10 @@ after the clock tree; the scan shift check through all sixteen chains.
 RTL freeze: the RTL is frozen at commit 3d9b887. A later RTL change needs a
 reason from a report, a review or a failing test, stated in its commit message.
 
-Open: the clock tree of the flow, which clocks the gates 450 ps ahead of the
-registers and leaves setup, hold and port skew failing (r04). A study of five
-trees (r06) found one with a hand-built trunk and aligned gated branches that
-gives setup -21.2 ps, hold +9.0 ps at SS and +0.1 ps at FF and port skew 50 ps;
-it is not yet the flow's tree. Also open: detailed routing, GDS and the
+Open: setup after the clock tree (-21.2 ps at SS) and port skew just over its
+limit at five registers (r07). The first tree clocked the gates 450 ps ahead of
+the registers (r04); a study (r06) led to the flow's present tree, with a
+hand-built trunk and aligned gated branches (r07). Also open: detailed routing, GDS and the
 whole sign-off run; idle power and IR drop on the routed netlist. Each open item
 stands in signoff/pending with its figure.
 
