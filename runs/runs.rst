@@ -21,6 +21,7 @@ r04  2afb48b   global route   -365.4   -99.8     -165.3   0         \-        \-
 r05  8cf4e83   clock tree     \-       \-        \-       \-        \-        \-
 r06  f2d5183   clock tree     -21.2    -0.24     +9.0     \-        \-        \-
 r07  ba7246a   clock tree     -21.2    -0.25     +0.1     \-        \-        \-
+r08  2afb48b   detailed route \-       \-        \-       0         21,409    \-
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -28,5 +29,6 @@ r02_first_placement.rst (the first placement at LANES = 2), r03_retiming.rst
 (setup repair and the retimed RTL), r04_clock_tree.rst (the first clock tree
 and global route) r05_idle_power.rst (idle power, 12.1% after the tree) and
 r06_clock_tree_study.rst (a balanced tree with a hand-built trunk) and
-r07_balanced_tree_flow.rst (that tree as the flow's stage). The hold column
-gives the worst of SS and FF where both were timed.
+r07_balanced_tree_flow.rst (that tree as the flow's stage) and
+r08_first_route.rst (the first detailed route, stopped after its first pass).
+The hold column gives the worst of SS and FF where both were timed.

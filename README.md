@@ -26,7 +26,7 @@ come from commit ba7246a, the others from the commit named in each run record.
 | SLVT share | at most 35% of cells | 1.0% placed | r03 |
 | Idle power | at most 15% of full load | 12.1% after the clock tree (placement parasitics) | r05 |
 | Static IR drop | at most 3% per rail | not measured on a routed database yet | |
-| Signal layers | M1 to M7 | global route without overflow on M2 to M7 | r04 |
+| Signal layers | M1 to M7, no router violation | global route without overflow; detailed route stopped with 21,409 violations after its first pass | r04, r08 |
 
 ## What is closed and what is open
 
@@ -45,7 +45,9 @@ reason from a report, a review or a failing test, stated in its commit message.
 Open: setup after the clock tree (-21.2 ps at SS) and port skew just over its
 limit at five registers (r07). The first tree clocked the gates 450 ps ahead of
 the registers (r04); a study (r06) led to the flow's present tree, with a
-hand-built trunk and aligned gated branches (r07). Also open: detailed routing, GDS and the
+hand-built trunk and aligned gated branches (r07). The first detailed route,
+on the first tree, left 21,409 violations after its first pass, mostly on M2,
+and was stopped (r08). Also open: detailed routing, GDS and the
 whole sign-off run; idle power and IR drop on the routed netlist. Each open item
 stands in signoff/pending with its figure.
 
