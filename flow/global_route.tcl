@@ -18,7 +18,12 @@ set_clock_rc
 
 # M1 serves pin access only, M8 and M9 carry the supply straps
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(FLOW_GRT_ADJUSTMENT)
+# M2 and M3 carry the cell pins and their end-of-line keep-outs, and the first
+# detailed route left most of its violations there, so global routing leaves
+# them more of their tracks than the layers above
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 $::env(FLOW_GRT_ADJUSTMENT)
 
 # Congestion is allowed here only so that its report and picture are
 # written. The stage fails below on any overflow.
