@@ -26,7 +26,7 @@ come from commit ba7246a, the others from the commit named in each run record.
 | SLVT share | at most 35% of cells | 1.0% placed | r03 |
 | Idle power | at most 15% of full load | 12.1% after the clock tree (placement parasitics) | r05 |
 | Static IR drop | at most 3% per rail | not measured on a routed database yet | |
-| Signal layers | M1 to M7, no router violation | global route without overflow; detailed route stopped with 21,409 violations after its first pass | r04, r08 |
+| Signal layers | M1 to M7, no router violation | global route of the balanced tree without overflow; the first detailed route stopped with 21,409 violations after its first pass | r08, r09 |
 
 ## What is closed and what is open
 
@@ -47,7 +47,9 @@ limit at five registers (r07). The first tree clocked the gates 450 ps ahead of
 the registers (r04); a study (r06) led to the flow's present tree, with a
 hand-built trunk and aligned gated branches (r07). The first detailed route,
 on the first tree, left 21,409 violations after its first pass, mostly on M2,
-and was stopped (r08). Also open: detailed routing, GDS and the
+and was stopped (r08). On the balanced tree, with more of M2 and M3 left to the
+detailed router, global routing has no overflow and setup reads -85.6 ps on
+its estimates (r09). Also open: detailed routing, GDS and the
 whole sign-off run; idle power and IR drop on the routed netlist. Each open item
 stands in signoff/pending with its figure.
 
