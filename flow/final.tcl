@@ -7,14 +7,10 @@ set out $::env(FLOW_OUT)
 set scripts [file dirname [info script]]/../scripts
 
 read_corner_liberty
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 read_built_sdc $::env(FLOW_SDC)
 set_kit_rc
 set_clock_rc
-
-# Parasitics come from the global route estimate, since the sign-off run
-# extracts the routed wires itself
-estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
 # Views
@@ -27,6 +23,17 @@ foreach vt {L R SL} {
 }
 write_verilog -remove_cells $physical $out/6_final.v
 write_def $out/6_final.def
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches
+write_db $out/6_final.odb
+
+# Reports are timed on the routed wires, extracted with the platform's rules
+# (one rule set for every corner), as the sign-off run does again on its own
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+read_spef $out/6_final.spef
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -44,6 +51,4 @@ source $scripts/clock_report.tcl
 write_clock_report $out/6_final.clock.rpt 6_final
 
 source $scripts/flow_figures.tcl
-write_final_figures $out/6_final.figures 6_final $out/5_1_grt.rpt $out/5_route.figures
-
-write_db $out/6_final.odb
+write_final_figures $out/6_final.figures 6_final $out/5_1_grt.rpt $out/5_eco.figures

@@ -60,6 +60,43 @@ if {$antenna_nets > 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Repair on global route parasitics
+# ------------------------------------------------------------------------------
+
+# The tree stage repaired on placement estimates. The routed guides give
+# other wire lengths and layers, and slack moved by tens of ps in both
+# directions at this stage (runs r09), so slew, setup and hold are repaired
+# again here, and the nets that the repair and legalization touched are
+# routed again incrementally. Hold keeps a smaller margin than at the tree,
+# since the estimates now follow the guides.
+estimate_parasitics -global_routing
+write_slack_summary $out/5_1_grt.before_repair.rpt
+
+set scripts [file dirname [info script]]/../scripts
+source $scripts/clock_report.tcl
+write_clock_report $out/5_1_grt.before_repair.clock.rpt 5_1_grt_before_repair
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+set_placement_padding -global -left 1 -right 1
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+repair_timing -hold -hold_margin $::env(FLOW_GRT_HOLD_MARGIN_PS)
+global_route -start_incremental
+if {[catch {detailed_placement} message]} {
+  puts "legalization with padding failed, repeated without: $message"
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+}
+global_route -end_incremental -congestion_report_file $out/5_1_grt.incremental.rpt
+global_connect
+
+# ------------------------------------------------------------------------------
 # Timing with global route parasitics
 # ------------------------------------------------------------------------------
 
@@ -84,3 +121,4 @@ if {$overflow != 0 || $antenna_nets > 0} {
   error "global route left $overflow overflow and $antenna_nets antenna nets, see $congestion"
 }
 write_db $out/5_1_grt.odb
+write_clock_report $out/5_1_grt.clock.rpt 5_1_grt

@@ -8,6 +8,9 @@ set out $::env(FLOW_OUT)
 read_kit_liberty
 read_db $out/5_1_grt.odb
 
+# Detailed routing runs at its own pinned thread count
+set_thread_count $::env(FLOW_ROUTE_THREADS)
+
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------

@@ -9,8 +9,10 @@ SHELL       := /bin/bash
 # Settings
 # ------------------------------------------------------------------------------
 
-# Runs repeat exactly only at a fixed thread count
-FLOW_THREADS ?= 4
+# Runs repeat exactly only at a fixed thread count. Detailed routing, the
+# longest stage, has a count of its own.
+FLOW_THREADS       ?= 4
+FLOW_ROUTE_THREADS ?= 8
 
 FLOW_OUT      ?= build/flow
 FLOW_RTL      ?= rtl
@@ -34,15 +36,19 @@ FLOW_PLACE_DENSITY ?= 0.60
 # Clock tree and repair
 FLOW_REPAIR_PASSES  ?= 100
 FLOW_HOLD_MARGIN_PS ?= 10
+FLOW_GRT_HOLD_MARGIN_PS ?= 5
+FLOW_ECO_HOLD_MARGIN_PS ?= 3
 
 # Global route capacity reduction on M2 to M7
 FLOW_GRT_ADJUSTMENT ?= 0.25
 
 export FLOW_THREADS FLOW_OUT FLOW_RTL FLOW_LANES FLOW_PLATFORM FLOW_LIB_DIR FLOW_SDC
 export FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_ASPECT FLOW_DIE_MARGIN FLOW_MACRO_HALO
-export FLOW_PLACE_DENSITY FLOW_REPAIR_PASSES FLOW_HOLD_MARGIN_PS FLOW_GRT_ADJUSTMENT
+export FLOW_PLACE_DENSITY FLOW_REPAIR_PASSES FLOW_HOLD_MARGIN_PS FLOW_GRT_HOLD_MARGIN_PS
+export FLOW_GRT_ADJUSTMENT FLOW_ROUTE_THREADS FLOW_ECO_HOLD_MARGIN_PS
 
 OPENROAD        := openroad -no_init -exit -threads $(FLOW_THREADS)
+OPENROAD_ROUTE  := openroad -no_init -exit -threads $(FLOW_ROUTE_THREADS)
 OPENROAD_PYTHON := openroad -no_init -exit -python
 STAMP           := scripts/flow_stamp.sh
 CLOCK           := date +%s
@@ -57,10 +63,10 @@ SDC_FILES  := sdc/acrux_das_func.sdc sdc/acrux_das_shift.sdc
 define timed
 	@start=$$($(CLOCK)); \
 	$(2) 2>&1 | tee $(FLOW_OUT)/$(1).log; \
-	echo "$(1) $$(( $$($(CLOCK)) - start )) s, $(FLOW_THREADS) threads" >> $(FLOW_OUT)/run_times.txt
+	echo "$(1) $$(( $$($(CLOCK)) - start )) s" >> $(FLOW_OUT)/run_times.txt
 endef
 
-.PHONY: synth floorplan pdn scan stitch place cts grt route final scan-check
+.PHONY: synth floorplan pdn scan stitch place cts grt route eco final scan-check
 .PHONY: ci-flow check-floorplan FORCE
 FORCE:
 
@@ -73,6 +79,7 @@ place:     $(FLOW_OUT)/3_place.odb $(FLOW_OUT)/3_place.png
 cts:       $(FLOW_OUT)/4_cts.odb
 grt:       $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.png
 route:     $(FLOW_OUT)/5_route.odb
+eco:       $(FLOW_OUT)/5_eco.odb
 final:     $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.png \
            $(FLOW_OUT)/6_final.scan.tsv $(FLOW_OUT)/5_1_grt.png
 
@@ -199,8 +206,8 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
 # ------------------------------------------------------------------------------
 
 $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/4_cts.odb FORCE
-	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_GRT_ADJUSTMENT)" \
-	  $(FLOW_OUT)/4_cts.odb $(LATE_TCL) flow/global_route.tcl $(SDC_FILES)
+	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_GRT_ADJUSTMENT) $(FLOW_REPAIR_PASSES) $(FLOW_GRT_HOLD_MARGIN_PS)" \
+	  $(FLOW_OUT)/4_cts.odb $(LATE_TCL) flow/global_route.tcl scripts/clock_report.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/grt.stamp
 	$(call timed,5_1_grt,$(OPENROAD) flow/global_route.tcl)
@@ -209,17 +216,26 @@ $(FLOW_OUT)/5_1_grt.png: $(FLOW_OUT)/5_1_grt.odb flow/image.tcl
 	$(call picture,$(FLOW_OUT)/5_1_grt.odb,$@,congestion)
 
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/5_1_grt.odb FORCE
-	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/5_1_grt.odb $(LATE_TCL) flow/route.tcl
+	@$(STAMP) $@ "$(FLOW_ROUTE_THREADS)" $(FLOW_OUT)/5_1_grt.odb $(LATE_TCL) flow/route.tcl
 
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.stamp
-	$(call timed,5_route,$(OPENROAD) flow/route.tcl)
+	$(call timed,5_route,$(OPENROAD_ROUTE) flow/route.tcl)
+
+# Timing and port-skew ECO on the routed database, with incremental routing
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/5_route.odb FORCE
+	@$(STAMP) $@ "$(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_ECO_HOLD_MARGIN_PS)" \
+	  $(FLOW_OUT)/5_route.odb $(LATE_TCL) flow/eco.tcl scripts/clock_report.tcl \
+	  scripts/clock_balance.tcl scripts/port_skew.tcl $(SDC_FILES)
+
+$(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.stamp
+	$(call timed,5_eco,$(OPENROAD_ROUTE) flow/eco.tcl)
 
 # ------------------------------------------------------------------------------
 # 6. Final database, GDS and scan chains
 # ------------------------------------------------------------------------------
 
-$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/5_route.odb $(LATE_TCL) flow/final.tcl \
+$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/5_eco.odb FORCE
+	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/5_eco.odb $(LATE_TCL) flow/final.tcl \
 	  scripts/clock_report.tcl scripts/flow_figures.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp

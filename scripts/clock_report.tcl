@@ -22,14 +22,8 @@ proc clock_stats {values} {
   return [list $count [tcl::mathfunc::min {*}$values] [expr {$sum / $count}] [tcl::mathfunc::max {*}$values]]
 }
 
-proc write_clock_report {file stage} {
-  global port_skew_pct port_skew_floor
-
-  # Every register and macro clock pin, by clock and corner, in ps
-  set macro_masters [::clock_arrival::macros]
-  set latencies [::clock_arrival::latencies]
-
-  # Registers that a port reaches or that reach a port
+# Registers that a port reaches or that reach a port, as a dict of names
+proc port_registers {} {
   set mode_pins {scan_en test_mode}
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -37,17 +31,28 @@ proc write_clock_report {file stage} {
       lappend inputs $port
     }
   }
-  set port_registers {}
+  set found {}
   foreach pin [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] {
     if {[$pin instance] ne "NULL"} {
-      dict set port_registers [get_full_name [$pin instance]] 1
+      dict set found [get_full_name [$pin instance]] 1
     }
   }
   foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled] {
     if {[$pin instance] ne "NULL"} {
-      dict set port_registers [get_full_name [$pin instance]] 1
+      dict set found [get_full_name [$pin instance]] 1
     }
   }
+  return $found
+}
+
+proc write_clock_report {file stage} {
+  global port_skew_pct port_skew_floor
+
+  # Every register and macro clock pin, by clock and corner, in ps
+  set macro_masters [::clock_arrival::macros]
+  set latencies [::clock_arrival::latencies]
+
+  set port_registers [port_registers]
 
   set handle [open $file w]
   puts $handle "Clock insertion delay and skew, $stage"

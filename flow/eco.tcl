@@ -1,0 +1,166 @@
+# ==============================================================================
+# eco.tcl    Timing and port-skew ECO on the routed database
+# ==============================================================================
+
+# The routed wires are extracted with the platform's rules, as the sign-off
+# run does on its own. The port registers are moved toward the mean clock
+# arrival (scripts/port_skew.tcl), setup and then hold are repaired at both
+# corners, and only the new and changed cells move: every other cell is
+# locked during legalization. The wires of each net whose pins changed or
+# moved are removed, and global and detailed routing then route those nets
+# again incrementally.
+
+source [file dirname [info script]]/corners.tcl
+set out $::env(FLOW_OUT)
+set scripts [file dirname [info script]]/../scripts
+
+read_corner_liberty
+read_db $out/5_route.odb
+read_built_sdc $::env(FLOW_SDC)
+free_scan_enable
+set_kit_rc
+set_clock_rc
+
+source $scripts/clock_report.tcl
+source $scripts/clock_balance.tcl
+source $scripts/port_skew.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_eco.before.spef
+read_spef $out/5_eco.before.spef
+
+write_slack_summary $out/5_eco.before.rpt
+write_clock_report $out/5_eco.before.clock.rpt 5_eco_before
+
+# ------------------------------------------------------------------------------
+# Snapshot of the routed state
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Pins of each signal net, and place and master of each instance
+proc net_signature {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_signature $net]
+  }
+}
+set insts_before {}
+foreach inst [$block getInsts] {
+  dict set insts_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+align_port_registers 35.0 20.0 40.0 BUFx2_ASAP7_75t_R
+
+# Slew and capacitance first: global routing left a few dozen data pins
+# over the 320 ps transition limit after its own repair (runs r10)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
+unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS)
+
+# Unchanged cells are locked while the new and resized ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $insts_before $name]
+      && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets that are new, whose pins changed, or that touch a cell that moved or
+# was resized lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $now} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_signature $net]} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "eco: [llength [$block getInsts]] instances, $rerouted nets to route again"
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route of the touched nets, fill and supplies
+# ------------------------------------------------------------------------------
+
+set_thread_count $::env(FLOW_ROUTE_THREADS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+set violations_file $out/5_eco.drc.rpt
+utl::teeStringBegin
+detailed_route -output_drc $violations_file -verbose 1
+set messages [utl::teeStringEnd]
+set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
+if {![llength $counts]} {
+  error "no violation count in the detailed route output"
+}
+set violations [lindex $counts end]
+
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+set handle [open $out/5_eco.figures w]
+puts $handle [format "%-22s %d" router_violations $violations]
+puts $handle [format "%-22s %d" eco_nets_rerouted $rerouted]
+close $handle
+if {$violations > 0} {
+  puts "WARNING: detailed route after the ECO left $violations violations, see $violations_file"
+}
+write_db $out/5_eco.odb
