@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # The routed wires are extracted with the platform's rules, as the sign-off
-# run does on its own. The port registers are moved toward the mean clock
+# run does on its own, and timed from that SPEF. The port registers are moved toward the mean clock
 # arrival (scripts/port_skew.tcl), setup and then hold are repaired at both
 # corners, and only the new and changed cells move: every other cell is
 # locked during legalization. The wires of each net whose pins changed or
@@ -25,10 +25,9 @@ source $scripts/clock_report.tcl
 source $scripts/clock_balance.tcl
 source $scripts/port_skew.tcl
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_eco.before.spef
-read_spef $out/5_eco.before.spef
+# Extracted in a session of its own (flow/extract.tcl), since extraction
+# drops the router's patches from the database in memory
+read_spef $out/5_route.spef
 
 write_slack_summary $out/5_eco.before.rpt
 write_clock_report $out/5_eco.before.clock.rpt 5_eco_before

@@ -222,9 +222,15 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.stamp
 	$(call timed,5_route,$(OPENROAD_ROUTE) flow/route.tcl)
 
 # Timing and port-skew ECO on the routed database, with incremental routing
-$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/5_route.odb FORCE
+$(FLOW_OUT)/extract.stamp: $(FLOW_OUT)/5_route.odb FORCE
+	@$(STAMP) $@ "" $(FLOW_OUT)/5_route.odb $(FLOW_TCL) flow/extract.tcl
+
+$(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/extract.stamp
+	$(call timed,5_extract,$(OPENROAD) flow/extract.tcl)
+
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/5_route.spef FORCE
 	@$(STAMP) $@ "$(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_ECO_HOLD_MARGIN_PS)" \
-	  $(FLOW_OUT)/5_route.odb $(LATE_TCL) flow/eco.tcl scripts/clock_report.tcl \
+	  $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef $(LATE_TCL) flow/eco.tcl scripts/clock_report.tcl \
 	  scripts/clock_balance.tcl scripts/port_skew.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.stamp

@@ -23,6 +23,8 @@ r06  f2d5183   clock tree     -21.2    -0.24     +9.0     \-        \-        \-
 r07  ba7246a   clock tree     -21.2    -0.25     +0.1     \-        \-        \-
 r08  2afb48b   detailed route \-       \-        \-       0         21,409    \-
 r09  ea3ae47   global route   -85.6    -18.1     -48.9    0         \-        \-
+r10  6197dde   global route   -18.8    -0.08     +3.9     0         \-        \-
+r11  6197dde   detailed route -15.8    -0.07     -21.2    0         0         \-
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -32,5 +34,8 @@ and global route) r05_idle_power.rst (idle power, 12.1% after the tree) and
 r06_clock_tree_study.rst (a balanced tree with a hand-built trunk) and
 r07_balanced_tree_flow.rst (that tree as the flow's stage) and
 r08_first_route.rst (the first detailed route, stopped after its first pass)
-and r09_global_route.rst (global route of the balanced tree).
+and r09_global_route.rst (global route of the balanced tree) and
+r10_grt_repair.rst (repair on global-route parasitics) and
+r11_detailed_route.rst (the first clean detailed route; slack on its
+extracted wires, before the ECO).
 The hold column gives the worst of SS and FF where both were timed.

@@ -1,0 +1,13 @@
+# ==============================================================================
+# extract.tcl    Parasitics of the routed wires, for the ECO stage
+# ==============================================================================
+
+# Extraction drops the router's patches from the database in memory, so it
+# runs in a session of its own that writes only the SPEF
+source [file dirname [info script]]/common.tcl
+set out $::env(FLOW_OUT)
+
+read_db $out/5_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_route.spef
