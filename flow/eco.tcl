@@ -24,6 +24,7 @@ set_clock_rc
 source $scripts/clock_report.tcl
 source $scripts/clock_balance.tcl
 source $scripts/port_skew.tcl
+source $scripts/flow_figures.tcl
 
 # Extracted in a session of its own (flow/extract.tcl), since extraction
 # drops the router's patches from the database in memory
@@ -31,6 +32,21 @@ read_spef $out/5_route.spef
 
 write_slack_summary $out/5_eco.before.rpt
 write_clock_report $out/5_eco.before.clock.rpt 5_eco_before
+
+# Nothing to do: the routed database goes on unchanged, without another
+# detailed route
+set clean [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+                 && [sta::max_slew_violation_count] == 0
+                 && [llength [dict keys [port_skew_outliers 35.0]]] == 0}]
+if {$clean} {
+  puts "eco: timing, slew and port skew are met on the extracted wires, no change"
+  set handle [open $out/5_eco.figures w]
+  puts $handle [format "%-22s %s" router_violations [figure_from $out/5_route.figures router_violations]]
+  puts $handle [format "%-22s %d" eco_nets_rerouted 0]
+  close $handle
+  write_db $out/5_eco.odb
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Snapshot of the routed state
@@ -68,7 +84,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-align_port_registers 35.0 20.0 40.0 BUFx2_ASAP7_75t_R
+align_port_registers 35.0 20.0 40.0 ""
 
 # Slew and capacitance first: global routing left a few dozen data pins
 # over the 320 ps transition limit after its own repair (runs r10)
@@ -137,10 +153,30 @@ global_route -end_incremental
 
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The router can stop with DRT-1231 on a pin that has no access point, on a
+# net that the ECO did not touch. That net loses its wires too and the route
+# is run again, at most five times.
 set violations_file $out/5_eco.drc.rpt
-utl::teeStringBegin
-detailed_route -output_drc $violations_file -verbose 1
-set messages [utl::teeStringEnd]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $violations_file -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error "detailed route after the ECO failed: $message"
+  }
+  set term [[ord::get_db_block] findITerm $pin]
+  if {$term eq "NULL"} {
+    error "detailed route after the ECO failed on $pin, which the database does not name"
+  }
+  set net [$term getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $pin had no access point, the wires of [$net getName] removed, route repeated"
+}
 set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
 if {![llength $counts]} {
   error "no violation count in the detailed route output"

@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 set scripts [file dirname [info script]]/../scripts
 
 read_corner_liberty
-read_db $out/5_eco.odb
+read_db $out/$::env(FLOW_FINAL_SOURCE).odb
 read_built_sdc $::env(FLOW_SDC)
 set_kit_rc
 set_clock_rc
@@ -51,4 +51,8 @@ source $scripts/clock_report.tcl
 write_clock_report $out/6_final.clock.rpt 6_final
 
 source $scripts/flow_figures.tcl
-write_final_figures $out/6_final.figures 6_final $out/5_1_grt.rpt $out/5_eco.figures
+set route_figures $out/5_eco.figures
+if {$::env(FLOW_FINAL_SOURCE) eq "5_route"} {
+  set route_figures $out/5_route.figures
+}
+write_final_figures $out/6_final.figures 6_final $out/5_1_grt.rpt $route_figures

@@ -67,8 +67,10 @@ if {$antenna_nets > 0} {
 # other wire lengths and layers, and slack moved by tens of ps in both
 # directions at this stage (runs r09), so slew, setup and hold are repaired
 # again here, and the nets that the repair and legalization touched are
-# routed again incrementally. Hold keeps a smaller margin than at the tree,
-# since the estimates now follow the guides.
+# routed again incrementally. On the extracted wires of r11 the worst hold
+# path at FF was 25 ps worse than on these estimates, mostly on one late
+# leaf clock that the port-register step below speeds up, so hold is
+# repaired here with a 15 ps margin.
 estimate_parasitics -global_routing
 write_slack_summary $out/5_1_grt.before_repair.rpt
 
@@ -82,8 +84,21 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-
 estimate_parasitics -global_routing
+
+# Port registers: at most 5% of the period (46.9 ps) from the registers'
+# mean clock arrival at each corner. On the extracted wires of r11 three
+# were outside at SS and one at FF, the same registers as on these
+# estimates after the slew repair. Those beyond 35 ps move to a nearby leaf
+# net of their branch, or their leaf buffer takes the SLVT flavour, ahead
+# of timing repair so that setup and hold see the new arrivals.
+source $scripts/clock_balance.tcl
+source $scripts/port_skew.tcl
+global_route -start_incremental
+align_port_registers 35.0 20.0 40.0 ""
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 repair_timing -setup -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(FLOW_GRT_HOLD_MARGIN_PS)

@@ -36,8 +36,12 @@ FLOW_PLACE_DENSITY ?= 0.60
 # Clock tree and repair
 FLOW_REPAIR_PASSES  ?= 100
 FLOW_HOLD_MARGIN_PS ?= 10
-FLOW_GRT_HOLD_MARGIN_PS ?= 5
+FLOW_GRT_HOLD_MARGIN_PS ?= 15
 FLOW_ECO_HOLD_MARGIN_PS ?= 3
+
+# Database that the final stage takes: the ECO's, or 5_route to sign off
+# the routed database as the detailed router left it
+FLOW_FINAL_SOURCE ?= 5_eco
 
 # Global route capacity reduction on M2 to M7
 FLOW_GRT_ADJUSTMENT ?= 0.25
@@ -45,7 +49,7 @@ FLOW_GRT_ADJUSTMENT ?= 0.25
 export FLOW_THREADS FLOW_OUT FLOW_RTL FLOW_LANES FLOW_PLATFORM FLOW_LIB_DIR FLOW_SDC
 export FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_ASPECT FLOW_DIE_MARGIN FLOW_MACRO_HALO
 export FLOW_PLACE_DENSITY FLOW_REPAIR_PASSES FLOW_HOLD_MARGIN_PS FLOW_GRT_HOLD_MARGIN_PS
-export FLOW_GRT_ADJUSTMENT FLOW_ROUTE_THREADS FLOW_ECO_HOLD_MARGIN_PS
+export FLOW_GRT_ADJUSTMENT FLOW_ROUTE_THREADS FLOW_ECO_HOLD_MARGIN_PS FLOW_FINAL_SOURCE
 
 OPENROAD        := openroad -no_init -exit -threads $(FLOW_THREADS)
 OPENROAD_ROUTE  := openroad -no_init -exit -threads $(FLOW_ROUTE_THREADS)
@@ -207,7 +211,8 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
 
 $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/4_cts.odb FORCE
 	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_GRT_ADJUSTMENT) $(FLOW_REPAIR_PASSES) $(FLOW_GRT_HOLD_MARGIN_PS)" \
-	  $(FLOW_OUT)/4_cts.odb $(LATE_TCL) flow/global_route.tcl scripts/clock_report.tcl $(SDC_FILES)
+	  $(FLOW_OUT)/4_cts.odb $(LATE_TCL) flow/global_route.tcl scripts/clock_report.tcl \
+	  scripts/clock_balance.tcl scripts/port_skew.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/grt.stamp
 	$(call timed,5_1_grt,$(OPENROAD) flow/global_route.tcl)
@@ -231,7 +236,7 @@ $(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/extract.stamp
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/5_route.spef FORCE
 	@$(STAMP) $@ "$(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_ECO_HOLD_MARGIN_PS)" \
 	  $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef $(LATE_TCL) flow/eco.tcl scripts/clock_report.tcl \
-	  scripts/clock_balance.tcl scripts/port_skew.tcl $(SDC_FILES)
+	  scripts/clock_balance.tcl scripts/port_skew.tcl scripts/flow_figures.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(call timed,5_eco,$(OPENROAD_ROUTE) flow/eco.tcl)
@@ -240,8 +245,8 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.stamp
 # 6. Final database, GDS and scan chains
 # ------------------------------------------------------------------------------
 
-$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/5_eco.odb FORCE
-	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/5_eco.odb $(LATE_TCL) flow/final.tcl \
+$(FLOW_OUT)/final.stamp: $(FLOW_OUT)/$(FLOW_FINAL_SOURCE).odb FORCE
+	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_FINAL_SOURCE)" $(FLOW_OUT)/$(FLOW_FINAL_SOURCE).odb $(LATE_TCL) flow/final.tcl \
 	  scripts/clock_report.tcl scripts/flow_figures.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp

@@ -10,7 +10,10 @@
 # registers just outside. Each is moved to the nearest leaf net of its own
 # branch (the same clock gate, or the free clock) whose registers lie near
 # the mean at both corners. An early one with no such net gets one buffer
-# ahead of its clock pin.
+# ahead of its clock pin where a delay cell is given: insert_buffer crashes
+# in legalization once incremental global routing has started (SIGFPE in
+# Opendp::pointOffMacro), so the routing stages give none. A late one with
+# no such net has its leaf buffer changed to the SLVT flavour.
 
 set port_skew_count 0
 
@@ -87,6 +90,10 @@ proc align_port_registers {window_ps target_ps radius_um delay_cell} {
       [expr {$sss + $oss}] [expr {$sff + $off}]]
   }
 
+  # A leaf net takes at most a few moved registers, since each adds load
+  # that the net's delay estimate above does not include
+  set most_added 4
+  set added {}
   set early {}
   set moves {}
   set late_leaves {}
@@ -108,6 +115,9 @@ proc align_port_registers {window_ps target_ps radius_um delay_cell} {
       if {$key eq $current || $leaf_branch ne $branch || $branch eq "?"} {
         continue
       }
+      if {[dict exists $added $key] && [dict get $added $key] >= $most_added} {
+        continue
+      }
       if {abs($sss / $n) > $target_ps || abs($sff / $n) > $target_ps} {
         continue
       }
@@ -118,6 +128,7 @@ proc align_port_registers {window_ps target_ps radius_um delay_cell} {
       }
     }
     if {$best ne ""} {
+      dict incr added $best
       lassign [dict get $leaves $best] leaf_branch n sx sy sss sff
       lappend moves [get_full_name $pin] $current $best [format "port skew: %s (%s) moved to %s, %.1f um away, mean ss %+.1f ff %+.1f" \
         $name $text $best $best_distance [expr {$sss / $n}] [expr {$sff / $n}]]
@@ -135,6 +146,10 @@ proc align_port_registers {window_ps target_ps radius_um delay_cell} {
   }
 
   foreach {name pin_name x y text} $early {
+    if {$delay_cell eq ""} {
+      puts "port skew: $name early ($text), no leaf net of its branch near the mean, left as it is"
+      continue
+    }
     incr port_skew_count
     insert_buffer -buffer_cell $delay_cell -load_pins [list $pin_name] -location [list $x $y] \
       -buffer_name portskew_$port_skew_count -net_name portskew_$port_skew_count
