@@ -240,6 +240,24 @@ estimate_parasitics -placement
 write_clock_report $out/4_cts.aligned.clock.rpt 4_cts_aligned
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# A register on a port path may lie at most 5% of the period (46.9 ps) from
+# the registers' mean clock arrival at each corner. After alignment a few
+# lie just outside (runs r07), and the same registers were outside on the
+# extracted wires of the routed database (runs r11). Those beyond 35 ps
+# move to a nearby leaf net of their branch, or get a buffer ahead of the
+# clock pin (early) or the SLVT flavour of their leaf buffer (late).
+source [file dirname [info script]]/../scripts/port_skew.tcl
+align_port_registers 35.0 20.0 40.0 BUFx2_ASAP7_75t_R
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+set_placement_padding -global -left 1 -right 1
+estimate_parasitics -placement
+write_clock_report $out/4_cts.ports.clock.rpt 4_cts_ports
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 

@@ -69,8 +69,8 @@ if {$antenna_nets > 0} {
 # again here, and the nets that the repair and legalization touched are
 # routed again incrementally. On the extracted wires of r11 the worst hold
 # path at FF was 25 ps worse than on these estimates, mostly on one late
-# leaf clock that the port-register step below speeds up, so hold is
-# repaired here with a 15 ps margin.
+# leaf clock that the tree stage now speeds up, so hold is repaired here
+# with a 15 ps margin.
 estimate_parasitics -global_routing
 write_slack_summary $out/5_1_grt.before_repair.rpt
 
@@ -83,19 +83,6 @@ set_placement_padding -global -left 1 -right 1
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
-# Port registers: at most 5% of the period (46.9 ps) from the registers'
-# mean clock arrival at each corner. On the extracted wires of r11 three
-# were outside at SS and one at FF, the same registers as on these
-# estimates after the slew repair. Those beyond 35 ps move to a nearby leaf
-# net of their branch, or their leaf buffer takes the SLVT flavour, ahead
-# of timing repair so that setup and hold see the new arrivals.
-source $scripts/clock_balance.tcl
-source $scripts/port_skew.tcl
-global_route -start_incremental
-align_port_registers 35.0 20.0 40.0 ""
 global_route -end_incremental
 estimate_parasitics -global_routing
 

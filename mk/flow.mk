@@ -200,6 +200,7 @@ $(FLOW_OUT)/3_place.png: $(FLOW_OUT)/image.stamp
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/3_place.odb $(FLOW_LIB_DIR)/done FORCE
 	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_HOLD_MARGIN_PS)" \
 	  $(FLOW_OUT)/3_place.odb $(LATE_TCL) flow/cts.tcl scripts/clock_report.tcl scripts/clock_balance.tcl \
+	  scripts/port_skew.tcl \
 	  $(SDC_FILES)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
@@ -211,8 +212,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
 
 $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/4_cts.odb FORCE
 	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_GRT_ADJUSTMENT) $(FLOW_REPAIR_PASSES) $(FLOW_GRT_HOLD_MARGIN_PS)" \
-	  $(FLOW_OUT)/4_cts.odb $(LATE_TCL) flow/global_route.tcl scripts/clock_report.tcl \
-	  scripts/clock_balance.tcl scripts/port_skew.tcl $(SDC_FILES)
+	  $(FLOW_OUT)/4_cts.odb $(LATE_TCL) flow/global_route.tcl scripts/clock_report.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/grt.stamp
 	$(call timed,5_1_grt,$(OPENROAD) flow/global_route.tcl)

@@ -25,6 +25,7 @@ r08  2afb48b   detailed route \-       \-        \-       0         21,409    \-
 r09  ea3ae47   global route   -85.6    -18.1     -48.9    0         \-        \-
 r10  6197dde   global route   -18.8    -0.08     +3.9     0         \-        \-
 r11  6197dde   detailed route -15.8    -0.07     -21.2    0         0         \-
+r12  11be671   ECO, stopped   \-       \-        \-       0         1,064     \-
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -37,5 +38,6 @@ r08_first_route.rst (the first detailed route, stopped after its first pass)
 and r09_global_route.rst (global route of the balanced tree) and
 r10_grt_repair.rst (repair on global-route parasitics) and
 r11_detailed_route.rst (the first clean detailed route; slack on its
-extracted wires, before the ECO).
+extracted wires, before the ECO) and r12_first_eco.rst (the first ECO,
+stopped by the router).
 The hold column gives the worst of SS and FF where both were timed.
