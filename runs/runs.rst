@@ -26,6 +26,7 @@ r09  ea3ae47   global route   -85.6    -18.1     -48.9    0         \-        \-
 r10  6197dde   global route   -18.8    -0.08     +3.9     0         \-        \-
 r11  6197dde   detailed route -15.8    -0.07     -21.2    0         0         \-
 r12  11be671   ECO, stopped   \-       \-        \-       0         1,064     \-
+r13  74c43b5   sign-off       -15.8    -0.07     -19.7    0         0 / 158   11,074
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -39,5 +40,8 @@ and r09_global_route.rst (global route of the balanced tree) and
 r10_grt_repair.rst (repair on global-route parasitics) and
 r11_detailed_route.rst (the first clean detailed route; slack on its
 extracted wires, before the ECO) and r12_first_eco.rst (the first ECO,
-stopped by the router).
+stopped by the router) and r13_signoff_r11.rst (the whole sign-off run on
+the route of r11).
+For r13 the DRC column gives the router's violations and then the rule
+deck's markers.
 The hold column gives the worst of SS and FF where both were timed.
