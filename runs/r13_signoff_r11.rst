@@ -58,9 +58,17 @@ routing    Only the stale open-item row for routing: the route is clean
 record     runs/signoff.csv holds no recorded figures yet.
 ========== ===================================================================
 
-The project's own scripts on the same database: the four-state reset check
-passed (2,809 clk and 260 pclk edges, no unknown control output); the scan
-shift and idle power are in the table of runs/runs.rst.
+The project's own scripts on the same database and the sign-off's SS
+extraction::
+
+   XPROP PASS: 2809 clk and 260 pclk edges checked, no unknown control output
+   SCAN PASS: 16 chains, 200 bits each, 931 shift cycles
+   POWER busy 29.4465 mW, idle 4.1981 mW, ratio 14.26% (limit 15%)
+   IDLE POWER PASS
+
+SLVT cells are 4.6% of the logic cells and utilization is 59.1% of the core
+(6_final.figures of the same database). Clock latency at SS is 452 ps on
+average and the registers' skew 137 ps.
 
 What follows from it: the power grid gets M7 straps that feed the M6 straps
 and replaces the M5-to-M8 via stacks (drop and rule deck); the shift mode

@@ -28,7 +28,7 @@ named.
 | Outline | rectangle 1.6:1, long east-west | die 254.8 x 160.9 um, core 250.5 x 156.6 um | r13 |
 | Starting utilization | 54% | 54.5% after global placement; 59.1% routed | r03, r13 |
 | SLVT share | at most 35% of cells | 4.6% | r13 |
-| Idle power | at most 15% of full load | see runs/runs.rst | r13 |
+| Idle power | at most 15% of full load | 14.26% (standard cells, SS, extracted wires) | r13 |
 | Static IR drop | at most 3% per rail | 5.05% VDD, 5.25% VSS | r13 |
 | Signal layers | M1 to M7, no router violation | M2 to M7, 0 violations, 0 opens, 0 shorts | r11, r13 |
 | Rule deck | no marker | 158 markers on the power grid's M5-to-M8 via stacks | r13 |
