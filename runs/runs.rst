@@ -27,6 +27,7 @@ r10  6197dde   global route   -18.8    -0.08     +3.9     0         \-        \-
 r11  6197dde   detailed route -15.8    -0.07     -21.2    0         0         \-
 r12  11be671   ECO, stopped   \-       \-        \-       0         1,064     \-
 r13  74c43b5   sign-off       -15.8    -0.07     -19.7    0         0 / 158   11,074
+r14  74c43b5   global route   -55.1    -0.21     +9.7     0         \-        \-
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -41,7 +42,8 @@ r10_grt_repair.rst (repair on global-route parasitics) and
 r11_detailed_route.rst (the first clean detailed route; slack on its
 extracted wires, before the ECO) and r12_first_eco.rst (the first ECO,
 stopped by the router) and r13_signoff_r11.rst (the whole sign-off run on
-the route of r11).
+the route of r11) and r14_tree_ports_grt_margin.rst (port registers at the
+tree stage and a 15 ps hold margin at global route).
 For r13 the DRC column gives the router's violations and then the rule
 deck's markers.
 The hold column gives the worst of SS and FF where both were timed.
