@@ -39,6 +39,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_*]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode high hands both resets to their pins, so the tester controls them
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while it shifts. Reset paths are
+# timed in the functional mode, and through the reset pins in test mode the
+# port gating made rst_n to axi_arvalid a port-to-port path with no budget
+# left in the shift period (runs r13).
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads

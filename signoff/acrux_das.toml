@@ -101,6 +101,14 @@ mode     = "func"
 # Port budgets in scan shift, half of the 10 ns tester period at every port
 # ------------------------------------------------------------------------------
 
+# Scan ports in the functional mode, where scan_en is low: half the period
+# of the clock of their chain, as the SDC gives them
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
