@@ -80,7 +80,10 @@ write_clock_report $out/5_1_grt.before_repair.clock.rpt 5_1_grt_before_repair
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set_placement_padding -global -left 1 -right 1
-repair_design
+# The extracted wires of r13 left 97 data pins over the 320 ps transition
+# limit at SS where these estimates left 31, so slew is repaired with a 20%
+# margin
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -96,6 +99,21 @@ if {[catch {detailed_placement} message]} {
   detailed_placement
 }
 global_route -end_incremental -congestion_report_file $out/5_1_grt.incremental.rpt
+
+# Hold buffers legalized away from their loads cost setup: with a 15 ps hold
+# margin the first such run ended at -55 ps, behind a hold buffer that drove
+# 24 fF (runs r14). Setup is repaired once more on the rerouted nets, and hold
+# then only where that broke it, with no margin.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
+repair_timing -hold -hold_margin 0
+global_route -start_incremental
+if {[catch {detailed_placement} message]} {
+  puts "legalization with padding failed, repeated without: $message"
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+}
+global_route -end_incremental
 global_connect
 
 # ------------------------------------------------------------------------------
