@@ -28,6 +28,7 @@ r11  6197dde   detailed route -15.8    -0.07     -21.2    0         0         \-
 r12  11be671   ECO, stopped   \-       \-        \-       0         1,064     \-
 r13  74c43b5   sign-off       -15.8    -0.07     -19.7    0         0 / 158   11,074
 r14  74c43b5   global route   -55.1    -0.21     +9.7     0         \-        \-
+r15  212b87c   global route   +0.1     0.0       +9.3     0         \-        \-
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -43,7 +44,9 @@ r11_detailed_route.rst (the first clean detailed route; slack on its
 extracted wires, before the ECO) and r12_first_eco.rst (the first ECO,
 stopped by the router) and r13_signoff_r11.rst (the whole sign-off run on
 the route of r11) and r14_tree_ports_grt_margin.rst (port registers at the
-tree stage and a 15 ps hold margin at global route).
+tree stage and a 15 ps hold margin at global route) and
+r15_grid_and_closure.rst (power grid with M7 straps, closure at global
+route).
 For r13 the DRC column gives the router's violations and then the rule
 deck's markers.
 The hold column gives the worst of SS and FF where both were timed.
