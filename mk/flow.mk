@@ -39,9 +39,10 @@ FLOW_HOLD_MARGIN_PS ?= 10
 FLOW_GRT_HOLD_MARGIN_PS ?= 15
 FLOW_ECO_HOLD_MARGIN_PS ?= 3
 
-# Database that the final stage takes: the ECO's, or 5_route to sign off
-# the routed database as the detailed router left it
-FLOW_FINAL_SOURCE ?= 5_eco
+# Database that the final stage takes: the routed database as the detailed
+# router left it, which the runs of record use (runs r13, r15), or 5_eco for
+# the ECO stage's repair on the extracted wires
+FLOW_FINAL_SOURCE ?= 5_route
 
 # Global route capacity reduction on M2 to M7
 FLOW_GRT_ADJUSTMENT ?= 0.25

@@ -29,6 +29,7 @@ r12  11be671   ECO, stopped   \-       \-        \-       0         1,064     \-
 r13  74c43b5   sign-off       -15.8    -0.07     -19.7    0         0 / 158   11,074
 r14  74c43b5   global route   -55.1    -0.21     +9.7     0         \-        \-
 r15  212b87c   global route   +0.1     0.0       +9.3     0         \-        \-
+r15  212b87c   sign-off       -19.1    -0.17     -5.0     0         0 / 0     11,230
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -50,3 +51,7 @@ route).
 For r13 the DRC column gives the router's violations and then the rule
 deck's markers.
 The hold column gives the worst of SS and FF where both were timed.
+
+runs/signoff.csv holds the main figures of the sign-off run of r15. It is
+written by ``signoff run signoff/acrux_das.toml --record`` and is not edited
+by hand; the sign-off's record check compares each later run with it.

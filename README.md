@@ -10,29 +10,30 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off.** A whole sign-off run on routed GDS has been made
-in both modes (runs/r13_signoff_r11.rst, on the route of r11, flow of commit
-74c43b5): SIGNOFF FAIL, with every miss listed in signoff/pending. The table
-gives the specification's targets against that run unless another run is
-named.
+**Status: not signed off.** The whole sign-off runs on routed GDS in both
+modes. Its latest run (runs/r15_grid_and_closure.rst, flow of commit
+212b87c) gives SIGNOFF OPEN: every check passes but setup and hold by up to
+19 ps, clock-pin slew at 8 registers, transition at 60 pins, and the RTL
+comparison, each listed in signoff/pending. The table gives the
+specification's targets against that run unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -15.8 ps (func); shift -527 ps on rst_n to axi_arvalid | r13 |
-| Hold at SS, TT and FF | slack >= 0 | +0.6 ps SS, -7.5 ps TT, -19.7 ps FF | r13 |
-| Port-register skew | within 46.9 ps of the mean | 50.0 ps SS, 52.9 ps FF | r13 |
-| Clock-pin slew at TT | at most 60 ps | 76.6 ps at 28 pins | r13 |
-| Data transition | at most 320 ps | 97 pins over at SS, worst 432 ps | r13 |
-| Throughput | at most 512 lane-cycles per head | 512 (256 cycles at 2 lanes) | r13 |
-| Size | about 50,000 cells | 63,179 logic cells, 80,667 placed (LANES = 2) | r13 |
-| Outline | rectangle 1.6:1, long east-west | die 254.8 x 160.9 um, core 250.5 x 156.6 um | r13 |
-| Starting utilization | 54% | 54.5% after global placement; 59.1% routed | r03, r13 |
-| SLVT share | at most 35% of cells | 4.6% | r13 |
-| Idle power | at most 15% of full load | 14.26% (standard cells, SS, extracted wires) | r13 |
-| Static IR drop | at most 3% per rail | 5.05% VDD, 5.25% VSS | r13 |
-| Signal layers | M1 to M7, no router violation | M2 to M7, 0 violations, 0 opens, 0 shorts | r11, r13 |
-| Rule deck | no marker | 158 markers on the power grid's M5-to-M8 via stacks | r13 |
-| RTL against final netlist | equal | 956 registers differ (naming of unpacked arrays suspected, not established) | r13 |
+| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -19.1 ps, 15 endpoints | r15 |
+| Hold at SS, TT and FF | slack >= 0 | -4.4 ps SS, -0.5 ps TT, -5.0 ps FF | r15 |
+| Port-register skew | within 46.9 ps of the mean | 38.5 ps | r15 |
+| Clock-pin slew at TT | at most 60 ps | 80.5 ps at 8 pins | r15 |
+| Data transition | at most 320 ps | 60 pins over at SS, worst 376 ps | r15 |
+| Throughput | at most 512 lane-cycles per head | 512 (256 cycles at 2 lanes) | r15 |
+| Size | about 50,000 cells | 63,179 logic cells, 82,116 placed (LANES = 2) | r15 |
+| Outline | rectangle 1.6:1, long east-west | die 254.8 x 160.9 um, core 250.5 x 156.6 um | r15 |
+| Starting utilization | 54% | 54.5% after global placement; 59.5% routed | r03, r15 |
+| SLVT share | at most 35% of cells | 4.5% | r15 |
+| Idle power | at most 15% of full load | 14.22% (standard cells, SS, extracted wires) | r15 |
+| Static IR drop | at most 3% per rail | 0.83% | r15 |
+| Signal layers | M1 to M7, no router violation | M2 to M7, 0 violations, 0 opens, 0 shorts | r15 |
+| Rule deck | no marker | 0 (stock markers counted apart) | r15 |
+| RTL against final netlist | equal | 956 registers differ (unpacked arrays; cause not established) | r13, r15 |
 
 ## What is closed and what is open
 
@@ -43,10 +44,12 @@ self-checking testbench, whose twelve runs pass on the RTL and at LANES = 4 and
 8 (make bench-lanes), with coverage (99.5% of lines, 98.8% of branches) and
 mutants passing; the four-state reset check; gate-level runs of the
 synthesised and the final netlist; equivalence of the final netlist with the
-synthesised one; structure, crossings, grid, macros, placement, LVS-style
-tracing of the GDS (lvs), power and the throughput goal on the routed
-database (r13); a detailed route with no violation (r11); the scan shift check
-through all sixteen chains.
+synthesised one; structure, crossings, grid, macros, placement, parasitics,
+corners, constraints, exceptions, the rule deck, routing (no violation, open
+or short), LVS-style tracing of the GDS (lvs), power, static drop, port skew,
+the recorded figures and the throughput goal on the routed database (r15);
+the scan shift through all sixteen chains, the four-state reset check and
+idle power on the same database.
 
 The level is flat: acrux_das has no hardened partitions, so flat timing
 across a hierarchy does not apply, and its own timing is the flat timing.
@@ -55,16 +58,17 @@ RTL freeze: the RTL is frozen at commit 3d9b887, with the die of 254.8 x
 160.9 um that 54% starting utilization gave. A later RTL change needs a reason
 from a report, a review or a failing test, stated in its commit message.
 
-Open, each in signoff/pending with its figure (r13): setup by 15.8 ps and hold
-by 19.7 ps at FF; port skew at four registers and clock-pin slew at 28; 97
-data pins over the transition limit; static drop 5.25% over the SRAM row and
-158 rule-deck markers, both from the power grid's via stacks from M5 to M8;
-the shift mode's reset-to-output path; the RTL comparison; the scan ports'
-functional budget in the configuration; and the recorded figures. The first
-ECO on the routed database was stopped by the router (DRT-1231, r12). The
-next run moves the port registers at the tree stage, repairs hold at global
-route with a larger margin, adds M7 straps to the power grid, and holds the
-resets released in shift.
+Open, each in signoff/pending with its figure (r15): setup by 19.1 ps on a
+lane's s6_finite to s7_mask paths, behind a net that routing made longer than
+its global-route estimate; hold by up to 5 ps at four endpoints; clock-pin
+slew at 8 registers behind the branch-alignment buffers of free-clock groups;
+transition on scan-enable pins and a few data nets; and the RTL comparison.
+The power grid with M7 straps cleared the static drop (5.25% to 0.83%) and
+the rule deck (158 markers to none), the tree stage's port-register step the
+port skew, and the shift mode's reset path and the scan ports' budgets are
+met (r13 to r15). The ECO stage on the routed database, which repairs on the
+extracted wires, was not run on the database of r15 in this session; the
+first ECO was stopped by the router (r12).
 
 ## Tools
 
@@ -90,8 +94,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement into build/flow |
-| `make -f mk/flow.mk final` | clock tree, global and detailed routing, the ECO on the routed database, final database and GDS |
-| `make -f mk/flow.mk final FLOW_FINAL_SOURCE=5_route` | the same, with the routed database taken as the router left it |
+| `make -f mk/flow.mk final` | clock tree, global and detailed routing, final database and GDS, as in the runs of record |
+| `make -f mk/flow.mk final FLOW_FINAL_SOURCE=5_eco` | the same, with the ECO stage's repair on the extracted wires before the final database (not run to the end yet) |
 | `make signoff` | every stage to GDS, then the whole sign-off and the project's own checks |
 | `make bench-lanes` | the testbench at LANES = 4 and 8 |
 | `make model` | the Murphi models of the scheduler (outside CI) |
