@@ -45,6 +45,15 @@ set row_height 0.270
 set core_width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {2 * $row_height * round($core_area / $core_width / (2 * $row_height))}]
 
+puts [format "core from %.0f%% utilization: %.3f x %.3f um" $::env(FLOW_UTILIZATION) $core_width $core_height]
+
+# The outline is held at the size of the RTL freeze, whatever the netlist
+# of a later synthesis adds or saves
+if {$::env(FLOW_CORE_WIDTH) ne ""} {
+  set core_width  $::env(FLOW_CORE_WIDTH)
+  set core_height $::env(FLOW_CORE_HEIGHT)
+}
+
 set margin $::env(FLOW_DIE_MARGIN)
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -30,6 +30,11 @@ FLOW_ASPECT      ?= 1.6
 FLOW_DIE_MARGIN  ?= 2.16
 FLOW_MACRO_HALO  ?= 2.0
 
+# Core of the RTL freeze (54% of the frozen netlist), which the outline
+# limit holds; empty to size the core from the utilization again
+FLOW_CORE_WIDTH  ?= 250.452
+FLOW_CORE_HEIGHT ?= 156.600
+
 # Placement
 FLOW_PLACE_DENSITY ?= 0.60
 
@@ -39,16 +44,17 @@ FLOW_HOLD_MARGIN_PS ?= 10
 FLOW_GRT_HOLD_MARGIN_PS ?= 15
 FLOW_ECO_HOLD_MARGIN_PS ?= 3
 
-# Database that the final stage takes: the routed database as the detailed
-# router left it, which the runs of record use (runs r13, r15), or 5_eco for
-# the ECO stage's repair on the extracted wires
-FLOW_FINAL_SOURCE ?= 5_route
+# Database that the final stage takes: the ECO stage's repair on the
+# extracted wires, or 5_route for the database as the detailed router left
+# it, which runs r13 and r15 used
+FLOW_FINAL_SOURCE ?= 5_eco
 
 # Global route capacity reduction on M2 to M7
 FLOW_GRT_ADJUSTMENT ?= 0.25
 
 export FLOW_THREADS FLOW_OUT FLOW_RTL FLOW_LANES FLOW_PLATFORM FLOW_LIB_DIR FLOW_SDC
 export FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_ASPECT FLOW_DIE_MARGIN FLOW_MACRO_HALO
+export FLOW_CORE_WIDTH FLOW_CORE_HEIGHT
 export FLOW_PLACE_DENSITY FLOW_REPAIR_PASSES FLOW_HOLD_MARGIN_PS FLOW_GRT_HOLD_MARGIN_PS
 export FLOW_GRT_ADJUSTMENT FLOW_ROUTE_THREADS FLOW_ECO_HOLD_MARGIN_PS FLOW_FINAL_SOURCE
 
@@ -135,7 +141,7 @@ FLOORPLAN_INPUTS := $(FLOW_OUT)/1_synth.v $(FLOW_TCL) flow/floorplan.tcl flow/ta
   scripts/place_macros.py scripts/place_pins.py $(SDC_FILES)
 
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/1_synth.v FORCE
-	@$(STAMP) $@ "$(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_DIE_MARGIN) $(FLOW_MACRO_HALO)" $(FLOORPLAN_INPUTS)
+	@$(STAMP) $@ "$(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_DIE_MARGIN) $(FLOW_MACRO_HALO) $(FLOW_CORE_WIDTH) $(FLOW_CORE_HEIGHT)" $(FLOORPLAN_INPUTS)
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.stamp
 	$(call timed,2_1_init,$(OPENROAD) flow/floorplan.tcl)

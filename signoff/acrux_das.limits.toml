@@ -98,3 +98,12 @@ load_ff = 10.0
 figure = "lane_cycles_per_head"
 value  = "bench_head_cycles * bench_lanes"
 max    = 512
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 54% starting utilization at LANES = 2 gave a die of 254.8 x 160.9 um
+[[goal]]
+figure = "die_area_um2"
+max    = 41000
