@@ -61,6 +61,14 @@ read_slang -D SYNTHESIS {*}$defines --keep-hierarchy --ignore-assertions --top a
 setattr -unset init
 hierarchy -check -top acrux_das
 
+# Register arrays become flip-flops before any pass can merge their words.
+# Merged into wider words, they took names of other words and bits than the
+# RTL's, and the comparison with the RTL failed on 956 registers (runs r15).
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # ------------------------------------------------------------------------------
 # Generic synthesis, one module at a time
 # ------------------------------------------------------------------------------
