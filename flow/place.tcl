@@ -18,12 +18,25 @@ estimate_parasitics -placement
 # Repair may pick SLVT, whose share is counted in the figures
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
+# Scan enable tree
+# scan_en reaches every flip-flop and clock gate. Left to repair, it became
+# a chain of twenty buffers whose last nets were over the transition limit
+# (runs r15), so it gets a placed tree of its own ahead of repair.
+source [file dirname [info script]]/../scripts/scan_enable_tree.tcl
+build_enable_tree scan_en {
+  {BUFx6f_ASAP7_75t_R  24}
+  {BUFx8_ASAP7_75t_R   10}
+  {BUFx12f_ASAP7_75t_R 8}
+}
+
 # Every switching port gets its own buffer. Repair leaves nets under case
-# analysis alone, and scan_en reaches every flip-flop, so the mode pins are
-# freed for repair, and the constraints are then read again as written.
+# analysis alone, so the mode pins are freed for repair, and the constraints
+# are then read again as written.
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
+estimate_parasitics -placement
+set enable_slew [check_enable_tree scan_en SE 320.0]
 read_checked_sdc $::env(FLOW_SDC)
 
 # Setup repair at SS with ideal clocks; hold waits for the clock tree
@@ -101,6 +114,7 @@ puts $handle [format "%-22s %.1f" utilization_pct [expr {100.0 * ($cell_area + $
 puts $handle [format "%-22s %.1f" wns_ps [sta::worst_slack -max]]
 puts $handle [format "%-22s %.1f" tns_ps [sta::total_negative_slack -max]]
 puts $handle [format "%-22s %.1f" hold_wns_ps [sta::worst_slack -min]]
+puts $handle [format "%-22s %.1f" scan_enable_slew_ps $enable_slew]
 close $handle
 
 # The specification allows at most 35% SLVT cells
