@@ -201,6 +201,10 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -clk_nets [join $clock_nets " "]
 
+# Buffers that legalization left across an SRAM from their sinks
+source [file dirname [info script]]/../scripts/clock_relocate.tcl
+relocate_clock_buffers clkbuf_* 20.0
+
 read_built_sdc $::env(FLOW_SDC)
 free_scan_enable
 estimate_parasitics -placement
