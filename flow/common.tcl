@@ -57,6 +57,20 @@ proc set_kit_rc {} {
   source $platform/setRC.tcl
 }
 
+# The technology LEF gives the cuts no resistance, so extraction alone would
+# take every via as a short. Each cut gets the platform estimator's value in
+# ohms, which the sign-off's own extraction sets too.
+proc set_cut_resistance {} {
+  foreach {layer ohms} {
+    V1 17.2  V2 17.2  V3 17.2
+    V4 11.8  V5 11.8
+    V6 8.2   V7 8.2
+    V8 6.3   V9 6.3
+  } {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # Unconstrained endpoints, unclocked registers, loops and the like stop the stage
 proc check_constrained {} {
   utl::teeStringBegin

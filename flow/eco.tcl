@@ -27,8 +27,11 @@ source $scripts/port_skew.tcl
 source $scripts/flow_figures.tcl
 
 # Extracted in a session of its own (flow/extract.tcl), since extraction
-# drops the router's patches from the database in memory
-read_spef $out/5_route.spef
+# drops the router's patches from the database in memory. One rule set
+# serves both corners, as in the sign-off's extraction.
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_route.spef
+}
 
 write_slack_summary $out/5_eco.before.rpt
 write_clock_report $out/5_eco.before.clock.rpt 5_eco_before

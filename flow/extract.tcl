@@ -8,6 +8,7 @@ source [file dirname [info script]]/common.tcl
 set out $::env(FLOW_OUT)
 
 read_db $out/5_route.odb
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_route.spef

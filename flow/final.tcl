@@ -30,6 +30,7 @@ write_db $out/6_final.odb
 
 # Reports are timed on the routed wires, extracted with the platform's rules
 # (one rule set for every corner), as the sign-off run does again on its own
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
