@@ -81,15 +81,22 @@ write_clock_report $out/5_1_grt.before_repair.clock.rpt 5_1_grt_before_repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 set_placement_padding -global -left 1 -right 1
 # The extracted wires of r13 left 97 data pins over the 320 ps transition
-# limit at SS where these estimates left 31, so slew is repaired with a 20%
-# margin
-repair_design -slew_margin 20
+# limit at SS where these estimates left 31. In r15, with a 20% margin, 60
+# were still over, and the worst setup path ran through an INVx1 estimated
+# at 24 fF and 255 ps, just inside the margin, whose routed net came to
+# 30 fF and 323 ps. Across the design the routed wires are lighter than
+# these estimates (88% of their capacitance on a sample of 900 nets), so the
+# misses are single nets that routing lengthened behind weak drivers, and
+# the margin is raised to 35% to resize those drivers here.
+repair_design -slew_margin 35
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
+# Setup is repaired with 10 ps in hand for the same nets
+set setup_margin_ps 10
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(FLOW_GRT_HOLD_MARGIN_PS)
 global_route -start_incremental
@@ -105,7 +112,7 @@ global_route -end_incremental -congestion_report_file $out/5_1_grt.incremental.r
 # 24 fF (runs r14). Setup is repaired once more on the rerouted nets, and hold
 # then only where that broke it, with no margin.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
 repair_timing -hold -hold_margin 0
 global_route -start_incremental
 if {[catch {detailed_placement} message]} {
