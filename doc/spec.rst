@@ -20,28 +20,55 @@ memory over AXI, forms the bilinear sample of every sampling point, weights it
 by the point's attention weight and accumulates the sixteen points of one head
 into 32 BF16 channels. The SoC places two copies, one per camera cluster.
 
-The block is a flat hard macro on ASAP7, closed at 1.066 GHz (938 ps) with about
-50,000 standard-cell instances and nine SRAM macros. The sign-off level
-``acrux_das`` is also the top module. It has no hardened partitions, so its own
+The block is a flat hard macro on ASAP7, closed at 1.066 GHz (938 ps) with nine
+SRAM macros. It was planned at about 50,000 standard-cell instances, and the
+first synthesis at the chosen two lanes gave 65,420 (runs r01). The sign-off
+level ``acrux_das`` is also the top module. It has no hardened partitions, so its own
 timing is the flat timing and no partition budgets exist. Ports, registers and
 the behaviour seen at them are specified in the Acrux-DAS Interface
 Specification.
 
-The units are listed below with their planned size at four lanes.
+The units are listed below with the plan's size at four lanes and the size
+that the first synthesis gave at two lanes (runs r01).
 
-============== ======================= ============================================ ========
-Unit           Modules                 Function                                     Cells
-============== ======================= ============================================ ========
-Scheduler      das_sched, das_missq    descriptor input and list, job issue,        7,000
-                                       miss queue and miss service
-Weight unit    das_weight              position, hit check, corner weights,         3,000
-                                       freeze source
-Prefetcher     das_prefetch, das_fmem  AXI read master, window fill, bank ports     6,000
-Lanes          das_lane, das_out       corner products, fused sum, FP32             32,000
+============== ======================= ==================================== ======== ========
+Unit           Modules                 Function                             Plan,    r01,
+                                                                            4 lanes  2 lanes
+============== ======================= ==================================== ======== ========
+Scheduler      das_sched, das_missq    descriptor input and list, job       7,000    2,990
+                                       issue, miss queue and miss service
+Weight unit    das_weight              position, hit check, corner          3,000    13,457
+                                       weights, freeze source
+Prefetcher     das_prefetch, das_fmem  AXI read master, window fill, bank   6,000    11,415
+                                       ports
+Lanes          das_lane, das_out       corner products, fused sum, FP32     32,000   34,269
                                        accumulation, BF16 output
-Control        das_apb, das_regs,      APB bridge, registers, synchronizers,        2,000
-               das_clkctl              root clock gates
-============== ======================= ============================================ ========
+Control        das_apb, das_regs,      APB bridge, registers,               2,000    3,289
+               das_clkctl              synchronizers, root clock gates
+Total                                                                       50,000   65,420
+============== ======================= ==================================== ======== ========
+
+The counts include buffers and leave out tap cells. r01 gives the registers
+(3,289) but not the scheduler, the APB bridge or the clock control, so the
+scheduler row of r01 holds what the total leaves for those three and the
+control row holds das_regs alone. The units differ from the plan for the
+reasons below.
+
+- Each lane takes about 15,200 cells against the planned 8,000, from its
+  four 8 x 25 bit products, the 36-bit alignment shifters of the fused sum
+  and the three-stage FP32 adder with its leading-zero count. The lanes row
+  at two lanes holds two lanes and the output stage (3,833).
+- The weight unit is four times its plan, because the four corner weights
+  are formed and normalized in parallel within one cycle.
+- The prefetcher (8,935) and the feature memory logic (2,480) are mostly wide
+  registers: the two-entry R skid buffer and the two staging slots, 256 bits
+  each, and the 512-bit read capture and the shadow read address beside the
+  macros.
+- The scheduler, counted with the APB bridge and the clock control, came out
+  at less than half its estimate. r01 does not break it down further.
+- The registers alone exceed the control estimate. They hold eight
+  configuration registers for each of the four levels and three 32-bit
+  counters.
 
 SRAMs, clock gates and synchronizers are used only through their wrappers
 (das_sram_256x64, das_sram_256x128, das_icg, das_sync, das_rst_sync). The
@@ -59,11 +86,12 @@ The size is set by LANES in das_pkg (macro ``DAS_LANES``), which can be 2, 4 or
 8. A point then takes CYCLES_PER_PT = 32 / LANES cycles. Four lanes were
 planned. After the first synthesis LANES is set to the supported value whose
 cell count is nearest 50,000, and eight lanes are chosen only if the group sizes
-of the SoC meet the condition of section 7. The first synthesis gave about
-90,000 cells at four lanes and 65,400 at two, so LANES is 2. A job then takes
-256 cycles and a head 512 lane-cycles, the same work per lane as 128 cycles at
-four lanes. LANES must not exceed 8, because the freeze of
-section 6 needs at least four cycles per point.
+of the SoC meet the condition of section 7. The first synthesis gave 92,351
+cells at four lanes and 65,420 at two (runs r01), so LANES is 2. The frozen
+RTL, retimed after the first placement, synthesizes to 66,309 cells (runs
+r15). A job then takes 256 cycles and a head 512 lane-cycles, the same work
+per lane as 128 cycles at four lanes. LANES must not exceed 8, because the
+freeze of section 6 needs at least four cycles per point.
 
 ===================================
 2 Work Units and Descriptor Stream
@@ -703,18 +731,45 @@ chain.
 11 Floorplan
 ================
 
-The core area is derived in the table below.
+The core is sized from the synthesized netlist (flow/floorplan.tcl). Every
+flip-flop is counted at the area of its scan twin, because the swap comes
+after the floorplan, and the macros at their LEF outlines. The derivation is
+given below for the plan and for the run of record.
 
-=============================================== ===================
-Item                                            Area
-=============================================== ===================
-Standard cells after scan and clock tree        about 6,500 um2
-Feature SRAMs, 8 x 16.72 x 84 um                11,236 um2
-List SRAM, 16.72 x 42 um                        702 um2
-Total placed area                               18,438 um2
-Core at 54% utilization                         34,144 um2
-Core outline at 1.6 : 1, long east-west         233 x 146 um
-=============================================== ===================
+=============================================== ============== =====================
+Item                                            Plan           r15
+=============================================== ============== =====================
+Standard cells                                  about 6,500    9,233.3 um2
+                                                um2
+Feature SRAMs, 8 x 16.72 x 84 um                11,236 um2     11,235.8 um2
+List SRAM, 16.72 x 42 um                        702 um2        702.2 um2
+Total placed area                               18,438 um2     21,171.4 um2
+Core at 54% utilization                         34,144 um2     39,206.3 um2
+Core outline at 1.6 : 1, long east-west         233 x 146 um   250.452 x 156.600 um
+Die, core and 2.16 um on every side             \-             254.772 x 160.920 um
+Die area                                        \-             40,997.9 um2
+=============================================== ============== =====================
+
+The plan's standard cells include scan and the clock tree. Those of r15 are
+the synthesized 66,309 cells (8,427.2 um2) and 806.1 um2 for the scan twins
+of 11,058 flip-flops (0.0729 um2 each), before the clock tree. They exceed the
+plan because the netlist has 65,420 cells at two lanes against the 50,000
+planned (section 1).
+
+The core width is rounded to the 0.054 um site (4,638 sites) and the height
+to whole row pairs of 0.54 um (290 pairs), so that both wells end alike, which
+gives 39,220.8 um2. The die adds a margin of 2.16 um on every side. It is the
+outline fixed at the RTL freeze, and the specification holds its area to at
+most 41,000 um2.
+
+A later netlist can move this derivation by a few square micrometres, and
+3.3 um2 more placed area would widen the core by one site, to 41,006.6 um2 of
+die. The flow therefore takes the frozen core of 250.452 x 156.600 um as a
+setting, and prints the derivation from each new netlist beside it.
+
+After placement and routing the standard cells take 11,230 um2 without the
+tap cells (82,116 cells with the clock tree and the repair and hold buffers),
+and the core is 59.5% used with the tap cells (runs r15).
 
 The floorplan follows the data flow from west to east. The feature SRAMs form
 one row along the south edge in four face-to-face pairs. Pair b holds bank b of
@@ -745,10 +800,11 @@ The layers are used as listed below.
 Layers           Use
 ================ ===============================================================
 M1, M2           standard-cell rails
-M1 to M7         signal routing
+M2 to M7         signal routing
 M4               SRAM signal and supply pins
-M5, M6           power straps, M5 across the macros
-M8, M9           power straps, block supply pins VDD and VSS on M9
+M5, M6           power straps at 5.4 um, M5 also at 2.7 um across the macros
+M7, M8           power straps at 10.8 um
+M9               power straps at 21.6 um, block supply pins VDD and VSS
 ================ ===============================================================
 
 The macros carry halos, the channel mouths take soft placement blockages, and
