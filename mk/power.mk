@@ -8,8 +8,20 @@ FLOW_OUT     ?= build/flow
 FLOW_LIB_DIR ?= $(FLOW_OUT)/lib
 POWER_DESIGN ?= $(FLOW_OUT)/6_final.odb
 POWER_SPEF   ?=
+POWER_DIR    ?= build/power
 
-.PHONY: idle-power
+.PHONY: idle-power power-report
 
 idle-power: $(POWER_DESIGN) $(FLOW_LIB_DIR)/done
 	bash scripts/idle_power.sh $(POWER_DESIGN) $(POWER_SPEF)
+
+# The same run, then the table of both windows with the SRAMs apart. The log
+# of an earlier run is removed first, so that a run that stops early leaves
+# no table behind.
+power-report: $(POWER_DESIGN) $(FLOW_LIB_DIR)/done
+	rm -f $(POWER_DIR)/power.log $(POWER_DIR)/power_table.rst
+	@status=0; \
+	POWER_DIR=$(POWER_DIR) FLOW_LIB_DIR=$(FLOW_LIB_DIR) \
+	  bash scripts/idle_power.sh $(POWER_DESIGN) $(POWER_SPEF) || status=1; \
+	python3 scripts/power_report.py $(POWER_DIR) $(FLOW_LIB_DIR) || status=1; \
+	exit $$status

@@ -114,18 +114,30 @@ proc annotated_share {} {
   return [list $annotated [llength $drivers]]
 }
 
-# Group totals of report_power, in watts
+# Groups of report_power, each as internal, switching, leakage and total
+# power in watts
 proc power_groups {} {
   utl::teeStringBegin
   report_power -digits 6
   set text [utl::teeStringEnd]
   set groups {}
   foreach line [split $text \n] {
-    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total]} {
-      dict set groups $group $total
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
+      dict set groups $group [list $internal $switching $leakage $total]
     }
   }
   return $groups
+}
+
+# Group and SRAM lines for scripts/power_report.py, in watts
+proc print_breakdown {window groups} {
+  dict for {group values} $groups {
+    puts "GROUP $window $group [join $values]"
+  }
+  foreach inst [get_cells -quiet -filter "ref_name =~ fakeram_*" *] {
+    set values [sta::instance_power $inst [sta::cmd_scene]]
+    puts "SRAM $window [get_full_name $inst] [get_property $inst ref_name] [join $values]"
+  }
 }
 
 set results {}
@@ -141,9 +153,12 @@ foreach window {busy idle} {
     puts "POWER FAIL: no power report for the $window window"
     exit 1
   }
-  set cells [expr {[dict get $groups Total] - [dict get $groups Macro]}]
+  set total [lindex [dict get $groups Total] end]
+  set macros [lindex [dict get $groups Macro] end]
+  set cells [expr {$total - $macros}]
   puts [format "POWER %s standard cells: %.4f mW (total %.4f mW, SRAM macros %.4f mW)" $window \
-    [expr {1e3 * $cells}] [expr {1e3 * [dict get $groups Total]}] [expr {1e3 * [dict get $groups Macro]}]]
+    [expr {1e3 * $cells}] [expr {1e3 * $total}] [expr {1e3 * $macros}]]
+  print_breakdown $window $groups
   dict set results $window [list $cells $share]
 }
 
