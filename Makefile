@@ -57,3 +57,4 @@ include mk/model.mk
 include mk/bench.mk
 include mk/flow.mk
 include mk/power.mk
+include mk/views.mk

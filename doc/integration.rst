@@ -1,0 +1,459 @@
+.. =============================================================================
+.. integration.rst    Acrux-DAS hard macro for SoC integrators
+.. =============================================================================
+
+##################################
+Acrux-DAS Integration Datasheet
+##################################
+
+.. contents::
+   :local:
+   :depth: 1
+
+=========
+1 Design
+=========
+
+Acrux-DAS is the deformable-attention sampler of the perception SoC. It is
+delivered as one flat ASAP7 hard macro, ``acrux_das``, closed at 1.066 GHz
+(938 ps) on clk with the APB bridge on a 10 ns pclk. The SoC places two
+copies, one per camera cluster, and each copy has its own ports, supplies,
+clocks and resets. The behaviour at the ports and the registers are given in
+the Acrux-DAS Interface Specification, and the function in the Acrux-DAS
+Specification.
+
+The figures below come from the run of record, r15, unless another run is
+named. The block is not signed off yet, and section 13 lists what is open.
+A later run may replace the figures of r15, and each table row names the run
+that gave it.
+
+The block contains nine SRAM macros of the ASAP7 platform, eight
+fakeram_256x128 and one fakeram_256x64. They are abstract models with a LEF
+view and a typical-only Liberty view and no layout, so every SRAM timing,
+power and drop figure in this datasheet is an estimate.
+
+========================
+2 Outline and Placement
+========================
+
+The outline is a rectangle, long east to west. Its figures are given below.
+
+=============================== ============================== =====
+Item                            Value                          Run
+=============================== ============================== =====
+Outline (die)                   254.772 x 160.920 um           r15
+Area                            40,997.9 um2                   r15
+Core, inset from every edge     2.160 um                       r15
+Site columns, row pairs         4,718 columns of 0.054 um,     r15
+                                298 pairs of 0.540 um
+Routing layers used inside      M2 to M7 signals, M1 to M9     r15
+                                supply
+=============================== ============================== =====
+
+The orientations are listed below. A rotation by 90 degrees would put the
+edge pins on layers across their preferred direction and turn the M9 supply
+straps east to west, so it is not allowed.
+
+========================= ======== ===============================================
+Orientation               Allowed  Origin (lower-left corner of the placed outline)
+========================= ======== ===============================================
+R0, MX                    yes      x a multiple of 0.432 um, y a multiple of
+                                   2.160 um
+MY, R180                  yes      x = 0.324 um plus a multiple of 0.432 um, y a
+                                   multiple of 2.160 um
+R90, R270, MXR90, MYR90   no
+========================= ======== ===============================================
+
+The origins put every pin on an M4 or M5 track of the SoC (pitch 0.048 um,
+offset 0.012 um) and the outline on the SoC's site and row-pair grid, so that
+the SoC's rows on either side stay aligned. A mirrored copy mirrors its pin
+order and the order of its VDD and VSS straps with it.
+
+The keep-out rules around and over the block are given below.
+
+=============================== ===============================================
+Rule                            Value
+=============================== ===============================================
+Standard cells of the SoC       at least 2.0 um from the outline, rows ending
+                                on a tap cell, as the block keeps its own rows
+                                from its SRAMs
+Two copies                      at least 4.0 um apart, each with its own strip
+SoC wires over the outline      none on M1 to M8
+SoC wires over the outline, M9  only the supply straps of section 4
+Pin access                      M4 from the west and east, M5 from the north
+                                and south, through the 2.0 um strip
+=============================== ===============================================
+
+M8 is closed too because it carries the block's own straps across the whole
+outline (VDD and VSS, 1.6 um wide, each at a 10.8 um pitch). The LEF abstract
+obstructs M1 to M8 over the outline.
+
+=========
+3 Pins
+=========
+
+The 671 signal pins sit on the four edges, read from the routed database of
+r15 as listed below. Positions are pin centres along the edge, measured from
+the outline's south-west corner in R0.
+
+====== ====== ===== ==================== =====================================================
+Edge   Layer  Pins  Span                 Ports, in order along the edge
+====== ====== ===== ==================== =====================================================
+west   M4     397   y 3.372 to 157.548   axi_rdata, axi_rid, axi_rlast, axi_rready, axi_rresp,
+                                         axi_rvalid, axi_araddr, axi_arburst, axi_arcache,
+                                         axi_arid, axi_arlen, axi_arprot, axi_arready,
+                                         axi_arsize, axi_arvalid, desc_data, desc_ready,
+                                         desc_valid
+east   M4     150   y 87.372 to 157.548  res_data, res_head, res_last, res_ready, res_tag,
+                                         res_valid
+north  M5     90    x 73.404 to 166.044  apb_paddr, apb_penable, apb_psel, apb_pstrb,
+                                         apb_pwdata, apb_pwrite, clk (123.804), rst_n
+                                         (126.204), pclk (128.604), presetn (131.004),
+                                         apb_prdata, apb_pready, apb_pslverr, irq
+south  M5     34    x 3.660 to 35.340    scan_en, scan_in, scan_out, test_mode
+====== ====== ===== ==================== =====================================================
+
+Buses run from bit 0 upward in the direction of the span. Every pin is
+0.024 um wide and reaches 0.240 um into the outline. The result pins start
+above the SRAM row, and the scan pins lie west of it. The LEF abstract gives
+the position of every pin.
+
+================
+4 Power Hookup
+================
+
+The block has one supply pair, VDD and VSS, and no level shifter or power
+switch. Its pins are full-height straps on M9, listed below in R0.
+
+====== ====== ======= ======== ====================================== =====================
+Net    Layer  Straps  Width    West edges                             Extent
+====== ====== ======= ======== ====================================== =====================
+VDD    M9     12      1.6 um   x = 7.76 + 21.6 k um, k = 0 to 11      y 2.151 to 158.769 um
+VSS    M9     12      1.6 um   x = 5.36 + 21.6 k um, k = 0 to 11      y 2.151 to 158.769 um
+====== ====== ======= ======== ====================================== =====================
+
+The SoC's M9 straps over the block must lie on these straps, at their pitch
+and position, and every one of the 24 straps must be fed. The block's grid
+runs from M9 through M8, M7 (10.8 um pitch) and M6 and M5 (5.4 um) to the
+M1 and M2 rails, and M5 straps at 2.7 um cross every SRAM.
+
+The specification allows a static drop of 3% of the supply per rail (18.9 mV
+at 0.63 V). The block's own analysis held every M9 strap at the supply along
+its whole length, so its figure counts only the drop inside the block. The
+limit is shared as given below.
+
+============================== ======= ========= ================================ =====
+Part                           Share   At 0.63 V Measured                         Run
+============================== ======= ========= ================================ =====
+Block, M9 pins to any cell     1.0%    6.3 mV    0.83% on VDD (5.24 mV),          r15
+                                                 0.71% on VSS (4.45 mV)
+SoC grid, supply to the        2.0%    12.6 mV   not part of the block
+block's M9 pins, worst strap
+Total                          3.0%    18.9 mV
+============================== ======= ========= ================================ =====
+
+The block's analysis drew 64.9 mW at SS, that is 103 mA per copy at 0.63 V
+(r15). This is the workload's average power with each SRAM at its modelled
+power plus the allowance of 3.5 mW per SRAM that the Acrux-DAS
+Specification, section 9, sets for the drop.
+
+==========
+5 Clocks
+==========
+
+clk and pclk are asynchronous to each other, and the block has no clock
+generator or divider of its own. The insertion delay from each clock pin to
+the registers is given below, as the mean over the registers of the midpoint
+of early and late arrival, from the sign-off of r15.
+
+======= =========== =========== =========== =====
+Clock   SS          TT          FF          Run
+======= =========== =========== =========== =====
+clk     454.5 ps    339.4 ps    274.1 ps    r15
+pclk    183.4 ps    130.8 ps    101.7 ps    r15
+======= =========== =========== =========== =====
+
+The SoC balances each clock pin as one sink with this insertion delay. The
+port budgets of section 6 count from the same mean arrival, and the 895 clk
+port registers lie within 46.9 ps of it (38.5 ps at SS and 38.1 ps at FF,
+r15). The spread over all registers, from the flow's final clock report of
+r15, is listed below.
+
+======= ======= ================ =================== =====
+Clock   Corner  Registers        Port registers      Run
+======= ======= ================ =================== =====
+clk     SS      387.3 to 521.3   419.0 to 493.0 ps   r15
+clk     FF      233.8 to 314.7   244.0 to 302.5 ps   r15
+pclk    SS      175.8 to 190.8   175.8 to 190.8 ps   r15
+pclk    FF      94.9 to 103.2    94.9 to 103.2 ps    r15
+======= ======= ================ =================== =====
+
+The flow's report gives a mean of 265.7 ps for clk at FF against the
+sign-off's 274.1 ps, and the SoC takes the sign-off's figure. The block's
+timing assumes 28 ps of setup and 8 ps of hold uncertainty on both clocks,
+and the clock jitter at the pins must fit within it.
+
+============================
+6 Port Budgets and Loads
+============================
+
+A budget is the SoC's part of the cycle, counted from the block's mean clock
+arrival of section 5. For an input it is the latest arrival at the pin after
+that edge, and for an output the time from the pin to the SoC's capture,
+setup included. The minimum delay is 0 ps in both directions. The budgets are
+listed below.
+
+============================== ======= ======================= ======================
+Ports                          Clock   Budget in and out       Same-cycle path
+============================== ======= ======================= ======================
+axi\_                          clk     375 ps                  axi_arready to the AR
+                                                               output registers
+desc\_                         clk     420 ps
+res\_                          clk     470 ps                  res_ready to the
+                                                               result output
+                                                               registers
+apb\_, irq                     pclk    5,000 ps
+scan_in[n], scan_out[n], n<15  clk     469 ps
+scan_in[15], scan_out[15]      pclk    5,000 ps
+rst_n, presetn                 none    bounded to 938 ps
+                                       without clock latency,
+                                       no hold
+scan_en, test_mode             none    constant in each mode
+============================== ======= ======================= ======================
+
+In the shift mode every port has 5,000 ps on its clock.
+
+Every other input is registered next to its pin and every other output comes
+from a register next to its pin. The block's timing assumes the drivers and
+loads below. The input capacitance is the pin and wire load on the SoC's
+driver, from the extracted wires of r15 at SS.
+
+================= ================== ============ ==================== =====
+Ports             Driver assumed     Load assumed Input capacitance    Run
+================= ================== ============ ==================== =====
+axi\_             BUFx2_ASAP7_75t_R  5 fF         at most 1.2 fF       r15
+desc\_            BUFx2_ASAP7_75t_R  10 fF        at most 1.0 fF       r15
+res\_             BUFx2_ASAP7_75t_R  10 fF        0.7 fF (res_ready)   r15
+apb\_, irq        BUFx2_ASAP7_75t_R  10 fF        at most 1.3 fF       r15
+scan\_, test_mode BUFx2_ASAP7_75t_R  10 fF        at most 1.3 fF       r15
+clk, pclk         BUFx2_ASAP7_75t_R  none         2.7 fF, 12.9 fF      r15
+rst_n, presetn    BUFx2_ASAP7_75t_R  none         0.9 fF, 0.7 fF       r15
+================= ================== ============ ==================== =====
+
+=========
+7 Resets
+=========
+
+Each domain has its own active-low reset. Both are synchronized by two
+flip-flops on assertion and on release, so the SoC can drive them from any
+clock. The resets are given below.
+
+======== ================= ========================== ===============================
+Reset    Domain            Minimum low                In reset
+======== ================= ========================== ===============================
+rst_n    core, clk         3 clk cycles (2.814 ns)    from the second clk edge after
+                                                      it falls to the second after it
+                                                      rises
+presetn  APB bridge, pclk  3 pclk cycles (30 ns)      alike on pclk
+======== ================= ========================== ===============================
+
+Both clocks must run while a reset is low. The sequence at power-on is:
+
+1. Start clk and pclk, with rst_n and presetn low.
+2. Hold both low for their minimum, then release them in either order.
+3. Reset the AXI interconnect segment that serves the block with rst_n,
+   because outstanding bursts are abandoned by both sides.
+4. Expect an APB access to complete at once with PSLVERR until the bridge
+   has seen the core leave reset, two to three pclk cycles after rst_n rises.
+5. Write the configuration registers, then set CTRL.ENABLE (section 10).
+
+Either reset can also be asserted alone during operation. What each does at
+the ports is given in the Acrux-DAS Interface Specification, section 6. With
+test_mode at 1 both synchronizers are bypassed and the resets act straight
+from their pins.
+
+=========
+8 Scan
+=========
+
+The block has full scan with one chain set per clock domain, so no chain
+crosses between clk and pclk. The chains, as traced in the final database of
+r15, are listed below.
+
+========= ======= ============= ========== =====
+Chains    Clock   Length        Inverting  Run
+========= ======= ============= ========== =====
+0 to 11   clk     731 each      yes        r15
+12 to 14  clk     730 each      no         r15
+15        pclk    96            no         r15
+========= ======= ============= ========== =====
+
+Chain n runs from scan_in[n] to scan_out[n]. The chains hold 11,058 scan
+flip-flops, and an inverting chain returns the complement of the bit shifted
+in. The SRAMs are not on a chain.
+
+The test controls are set as given below.
+
+============== ============ ============ ====================================
+Signal         Functional   Shift        Effect
+============== ============ ============ ====================================
+scan_en        0            1            selects SI on every scan flip-flop
+                                         and opens every clock gate
+test_mode      0            1            hands both resets to their pins
+rst_n, presetn section 7    1            held released while shifting
+clk, pclk      938 ps,      10 ns each
+               10 ns
+============== ============ ============ ====================================
+
+The SoC ties scan_en and test_mode to 0 in mission mode, since the
+functional timing takes them as constants. Only the functional and the shift
+modes are timed. A shift through all sixteen chains passed on the final
+netlist of r15.
+
+=====================
+9 AXI Read Master
+=====================
+
+The block reads feature maps through an AXI4 read master with 256-bit data
+and no write channels. Its attributes are listed below.
+
+================== ==============================================================
+Attribute          Value
+================== ==============================================================
+ID                 one, axi_arid = 0, so data returns in request order and
+                   axi_rid is ignored
+Burst              INCR, 32-byte beats (axi_arsize = 5), 1 to 16 beats
+Address            40 bits, 64-byte aligned, no burst crosses a 4 KB boundary
+                   (a row that would cross is split)
+Cache, protection  axi_arcache = 4'b0011, axi_arprot = 3'b000
+Outstanding        at most 32 bursts and 256 beats, counted from the AR
+                   handshake to the R beat
+Ready              axi_rready from a register with a two-entry skid buffer,
+                   axi_arready acting on the AR registers in the same cycle
+Error              axi_rresp[1] = 1 marks an error beat, whose data is replaced
+                   by zeros, and sets IRQ_STATUS.AXI_ERROR
+Round trip         256 cycles per job for groups of at least three queries
+                   with up to 200 cycles from AR to the first R beat
+================== ==============================================================
+
+The outstanding limit sizes the interconnect's read tracking for each copy.
+The round-trip figure and its derivation are in the Acrux-DAS Interface
+Specification, section 8.
+
+=====================
+10 Enable and Idle
+=====================
+
+Operation is started and stopped by CTRL.ENABLE (address 0x004, bit 0),
+which resets to 0. The steps are listed below.
+
+============================== ====================================================
+Step                           Rule
+============================== ====================================================
+Configure                      with ENABLE = 0 and STATUS.BUSY = 0, otherwise the
+                               write is refused with PSLVERR
+Start                          set ENABLE, after which the descriptor input
+                               realigns at the next group header
+Stop                           clear ENABLE, after which new beats are refused
+                               at once and the accepted work finishes
+Done                           STATUS.BUSY (address 0x008, bit 0) reads 0
+============================== ====================================================
+
+With ENABLE at 0 or no descriptors to process, the root clock gates of the
+scheduler, prefetcher, read capture and lanes close and every SRAM clock is
+gated. The descriptor input, control state, registers, output stage and APB
+bridge stay on the running clock. The SoC keeps clk running between frames,
+and no clock stop is needed to meet the idle limit of section 11.
+
+===========
+11 Power
+===========
+
+Power is taken at SS (0.63 V, 100 C) on the extracted wires of r15 with the
+activity of the workload run of the testbench on the final netlist. Full load
+is the sustained window of that run (6,347.9 to 17,153.7 ns) and idle its
+quiet tail (17,789.1 to 19,889.8 ns), in which clk runs and no port offers a
+transfer. The table below was written by ``make power-report`` with the
+final database and extraction of r15 (``POWER_SPEF=build/flow/6_final.spef``).
+
+================================== ========== ========== =====
+Part                               Full load  Idle       Run
+================================== ========== ========== =====
+Standard cells, internal           17.566 mW  2.360 mW   r15
+Standard cells, switching          11.269 mW  0.887 mW   r15
+Standard cells, leakage            0.736 mW   0.959 mW   r15
+Standard cells                     29.571 mW  4.206 mW   r15
+SRAM macros (9), internal          12.287 mW  0.000 mW   r15
+SRAM macros (9), switching         0.029 mW   0.000 mW   r15
+SRAM macros (9), leakage           1.160 mW   1.160 mW   r15
+SRAM macros (9)                    13.476 mW  1.160 mW   r15
+Block                              43.047 mW  5.366 mW   r15
+================================== ========== ========== =====
+
+Idle standard-cell power is 14.22% of full load, within the specification's
+15% (r15). Of the SRAM power at full load, the eight feature SRAMs draw
+13.020 mW and the list SRAM 0.456 mW.
+
+The SRAM rows are estimates. The fakeram Liberty is characterized at 0.7 V
+and 25 C only and is read unscaled at SS. It charges a fixed energy per clock
+edge (1.345 pJ) and per pin toggle (0.013 pJ), whatever the slew or load, and
+a fixed leakage of 128.9 uW per macro, which makes up the whole idle SRAM
+figure, since every SRAM clock is gated when idle.
+
+The sign-off's power figure is 64.9 mW at SS (r15). It is the average over
+the whole workload run, reset and idle tail included, with the 3.5 mW
+allowance added to each SRAM, and it is the figure behind the drop of
+section 4.
+
+=================
+12 Hand-off Views
+=================
+
+The views are built from the final database (r15) by ``make views`` into
+build/flow/views. The LEF abstract and the two Liberty models are also kept
+in the views folder of the project. The views are listed below.
+
+====================== ========================== ===================================
+View                   File                       Contents
+====================== ========================== ===================================
+Abstract               acrux_das.lef              outline, signal pins on their edges
+                                                  and layers, VDD and VSS on M9,
+                                                  obstruction over M1 to M8
+Timing, slow           acrux_das_ss.lib           functional mode at SS, extracted
+                                                  wires, propagated clocks
+Timing, fast           acrux_das_ff.lib           functional mode at FF, alike
+Layout                 acrux_das.gds              routed block, SRAMs as empty cells
+Netlist                acrux_das.v                without physical-only cells
+Netlist, physical      acrux_das.phys.v           with fill, tap and decap cells
+Parasitics             acrux_das.spef             extracted wires, platform rules
+Constraints            acrux_das_func.sdc,        each mode, written out with the
+                       acrux_das_shift.sdc        mean-arrival references resolved
+====================== ========================== ===================================
+
+The GDS holds no SRAM layout, so the SoC merges the layouts of the nine
+memories it uses in place of the fakeram abstracts. The shift mode has no
+Liberty model, and its timing at the SoC's scan ports is the budget of
+section 6.
+
+================
+13 Open Items
+================
+
+The block is not signed off. The items below stay open after r15, each with
+its figure.
+
+============================== ===================================================== =====
+Item                           Figure                                                Run
+============================== ===================================================== =====
+Setup at SS                    -19.1 ps at 15 endpoints, on a lane's paths from      r15
+                               s6_finite to s7_mask, behind a net that routing made
+                               longer than its global-route estimate
+Hold                           -5.0 ps at FF and -4.4 ps at SS, four endpoints       r15
+Clock-pin slew at TT           80.5 ps against 60 ps at 8 register pins              r15
+Data transition at SS          60 pins over 320 ps, worst 376 ps on scan-enable      r15
+                               pins of the weight unit
+RTL against final netlist      956 registers differ in the sign-off's comparison,    r13, r15
+                               cause not established
+ECO on the extracted wires     not run on the database of r15                        r15
+============================== ===================================================== =====
+
