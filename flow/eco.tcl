@@ -167,18 +167,24 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  # The error itself says only DRT-1231, and the pins are named in the log
+  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $messages]]
+  if {$attempt >= 5 || ![llength $pins]} {
     error "detailed route after the ECO failed: $message"
   }
-  set term [[ord::get_db_block] findITerm $pin]
-  if {$term eq "NULL"} {
-    error "detailed route after the ECO failed on $pin, which the database does not name"
+  foreach line $pins {
+    regexp {Pin (\S+) does not} $line -> pin
+    set term [[ord::get_db_block] findITerm $pin]
+    if {$term eq "NULL"} {
+      error "detailed route after the ECO failed on $pin, which the database does not name"
+    }
+    set net [$term getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: $pin had no access point, the wires of [$net getName] removed"
   }
-  set net [$term getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: $pin had no access point, the wires of [$net getName] removed, route repeated"
+  puts "eco: route repeated, attempt [expr {$attempt + 1}]"
 }
 set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
 if {![llength $counts]} {
