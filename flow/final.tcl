@@ -34,7 +34,9 @@ set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
-read_spef $out/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/6_final.spef
+}
 
 # ------------------------------------------------------------------------------
 # Reports
