@@ -45,7 +45,7 @@ signoff-early:
 # ------------------------------------------------------------------------------
 
 # The command and the project's own scripts all run; any failure fails the target
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \

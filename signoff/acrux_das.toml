@@ -114,3 +114,15 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# ------------------------------------------------------------------------------
+# Hand-off views, rebuilt by make views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/flow/views/*.lib"
