@@ -180,7 +180,8 @@ $(FLOW_OUT)/3_stitch.odb: $(FLOW_OUT)/stitch.stamp
 	  $(FLOW_OUT)/2_scan.tsv $(FLOW_OUT)/3_stitch.tsv)
 
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/3_stitch.odb FORCE
-	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/3_stitch.odb $(FLOW_TCL) flow/place.tcl $(SDC_FILES)
+	@$(STAMP) $@ "$(FLOW_THREADS)" $(FLOW_OUT)/3_stitch.odb $(FLOW_TCL) flow/place.tcl \
+	  scripts/scan_enable_tree.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.stamp
 	$(call timed,3_place,$(OPENROAD) flow/place.tcl)
@@ -207,7 +208,7 @@ $(FLOW_OUT)/3_place.png: $(FLOW_OUT)/image.stamp
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/3_place.odb $(FLOW_LIB_DIR)/done FORCE
 	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_HOLD_MARGIN_PS)" \
 	  $(FLOW_OUT)/3_place.odb $(LATE_TCL) flow/cts.tcl scripts/clock_report.tcl scripts/clock_balance.tcl \
-	  scripts/port_skew.tcl \
+	  scripts/port_skew.tcl scripts/clock_relocate.tcl \
 	  $(SDC_FILES)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp
