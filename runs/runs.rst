@@ -30,6 +30,10 @@ r13  74c43b5   sign-off       -15.8    -0.07     -19.7    0         0 / 158   11
 r14  74c43b5   global route   -55.1    -0.21     +9.7     0         \-        \-
 r15  212b87c   global route   +0.1     0.0       +9.3     0         \-        \-
 r15  212b87c   sign-off       -19.1    -0.17     -5.0     0         0 / 0     11,230
+r16  84cfb5e   ECO, stopped   +3.0     \-        +3.2     0         \-        \-
+r17  c79d8e8   views          \-       \-        \-       \-        \-        \-
+r18  c98810d   global route   -26.6    -0.25     +7.0     0         \-        \-
+r18  c98810d   sign-off       -4.0     -0.01     -10.8    0         0 / 0     11,316
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -47,7 +51,11 @@ stopped by the router) and r13_signoff_r11.rst (the whole sign-off run on
 the route of r11) and r14_tree_ports_grt_margin.rst (port registers at the
 tree stage and a 15 ps hold margin at global route) and
 r15_grid_and_closure.rst (power grid with M7 straps, closure at global
-route).
+route) and r16_eco_r15.rst (the ECO stage on r15's routed database, stopped
+by DRT-1231; its slack is after repair, before routing) and r17_views.rst
+(the hand-off views of r15 and their comparison with the block) and
+r18_closure.rst (the open classes of r15 at their causes; sign-off on the
+routed database before the ECO).
 For r13 the DRC column gives the router's violations and then the rule
 deck's markers.
 The hold column gives the worst of SS and FF where both were timed.
