@@ -154,3 +154,91 @@ names are those of the Acrux-DAS Specification, section 13.
      - high
      - Up to 32 bursts are outstanding, limited to 256 beats.
      - groups6
+
+=============================
+2 Implementation Findings
+=============================
+
+The routed design of r15 was read against the sign-off's open classes, and
+each cause was followed into the flow. The findings below give the case,
+its severity, the fix and the run that covers it. Run names are those of
+the implementation runs (runs/runs.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 35 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - I1
+     - Yosys's memory passes merged the words of unpacked register arrays
+       (s6_gap, s6_carry, s7_mask, fifo_data and others) into wider words, and
+       their flip-flops took the names of other words and bits than the RTL's.
+       The comparison with the RTL failed on 956 registers.
+     - high
+     - Synthesis maps register arrays to flip-flops right after elaboration,
+       before any pass can merge words.
+     - rtl check, r18
+   * - I2
+     - scan_en reached 11,245 scan and clock-gate enables through a chain of
+       about twenty large buffers built by slew repair, and the weight unit's
+       SE pins saw 376 ps at SS against 320 ps.
+     - medium
+     - The place stage builds a placed four-level tree (clusters of 24, then
+       10, then 8) and stops when any SE pin is over 320 ps on the placement
+       estimate.
+     - electrical check, r18
+   * - I3
+     - Clock buffers of the SRAM-side registers were placed by the tree builder
+       over the SRAM row and legalized into the next channel, so leaf nets
+       crossed an SRAM and eight register clock pins saw 65 to 80 ps at TT
+       against 60 ps.
+     - medium
+     - After the tree is built, a buffer that drives only sinks and lies over
+       20 um from their centroid moves onto the sink nearest it.
+     - clocks check, r18
+   * - I4
+     - A weak driver (INVx1) on a lane net was estimated at 24 fF and 255 ps
+       at global route, just inside the 20% slew margin, and came to 30 fF and
+       323 ps once routed. Setup missed by 19.1 ps there, although the routed
+       wires are lighter than the estimates on average (88% of the estimated
+       capacitance over 918 nets).
+     - medium
+     - Global route repairs slew with a 35% margin and setup with 10 ps in
+       hand. The ECO stage repairs what remains on the extracted wires and is
+       the final stage's default source.
+     - slack check, r18
+   * - I5
+     - The technology LEF gives the cuts no resistance, so the flow's own
+       extraction took every via as a short, while the sign-off's extraction
+       sets the platform's values.
+     - low
+     - The flow's extractions set the same cut resistances. The ECO session
+       then reproduced the sign-off's slack of r15 to 0.01 ps.
+     - r16
+   * - I6
+     - The ECO's detailed route stopped with DRT-1231 on pins of untouched
+       nets, and the retry did not fire because the raised error names no pin.
+     - medium
+     - The stage reads the pins from the router's log and removes the wires
+       of each named pin's net before the next attempt.
+     - r16, r18
+   * - I7
+     - The core was sized from every new netlist, and 3.3 um2 more placed area
+       would have widened the die past the 41,000 um2 limit of the outline.
+     - medium
+     - The floorplan takes the core of the RTL freeze (250.452 x 156.600 um)
+       as a setting and prints the derivation beside it.
+     - goals check, r18
+   * - I8
+     - write_timing_model leaves out the derates, writes only the late
+       clock-to-output table and counts clock latency into the reset arcs, so
+       the first timing models were off by up to 451 ps.
+     - high
+     - The view script times the ports in the same session and sets every
+       arc from the block's own derated timing, with the early tables in
+       separate files.
+     - views-compare, r17

@@ -15,17 +15,17 @@ Acrux-DAS Integration Datasheet
 =========
 
 Acrux-DAS is the deformable-attention sampler of the perception SoC. It is
-delivered as one flat ASAP7 hard macro, ``acrux_das``, closed at 1.066 GHz
+delivered as one flat ASAP7 hard macro, ``acrux_das``, built for 1.066 GHz
 (938 ps) on clk with the APB bridge on a 10 ns pclk. The SoC places two
 copies, one per camera cluster, and each copy has its own ports, supplies,
 clocks and resets. The behaviour at the ports and the registers are given in
 the Acrux-DAS Interface Specification, and the function in the Acrux-DAS
 Specification.
 
-The figures below come from the run of record, r15, unless another run is
-named. The block is not signed off yet, and section 13 lists what is open.
-A later run may replace the figures of r15, and each table row names the run
-that gave it.
+Each figure below names the run that gave it. The datasheet was first
+written from r15, and the power and the open items are those of r18, the
+latest run. The outline, the pins and the power grid are the same in both.
+The block is not signed off yet, and section 13 lists what is open.
 
 The block contains nine SRAM macros of the ASAP7 platform, eight
 fakeram_256x128 and one fakeram_256x64. They are abstract models with a LEF
@@ -164,13 +164,15 @@ Specification, section 9, sets for the drop.
 clk and pclk are asynchronous to each other, and the block has no clock
 generator or divider of its own. The insertion delay from each clock pin to
 the registers is given below, as the mean over the registers of the midpoint
-of early and late arrival, from the sign-off of r15.
+of early and late arrival, from the sign-offs of r15 and r18.
 
 ======= =========== =========== =========== =====
 Clock   SS          TT          FF          Run
 ======= =========== =========== =========== =====
 clk     454.5 ps    339.4 ps    274.1 ps    r15
 pclk    183.4 ps    130.8 ps    101.7 ps    r15
+clk     469.0 ps    347.6 ps    278.7 ps    r18
+pclk    177.3 ps    126.8 ps    99.3 ps     r18
 ======= =========== =========== =========== =====
 
 The SoC balances each clock pin as one sink with this insertion delay. The
@@ -369,30 +371,31 @@ and no clock stop is needed to meet the idle limit of section 11.
 11 Power
 ===========
 
-Power is taken at SS (0.63 V, 100 C) on the extracted wires of r15 with the
+Power is taken at SS (0.63 V, 100 C) on the extracted wires of r18 with the
 activity of the workload run of the testbench on the final netlist. Full load
 is the sustained window of that run (6,347.9 to 17,153.7 ns) and idle its
 quiet tail (17,789.1 to 19,889.8 ns), in which clk runs and no port offers a
 transfer. The table below was written by ``make power-report`` with the
-final database and extraction of r15 (``POWER_SPEF=build/flow/6_final.spef``).
+final database and extraction of r18 (``POWER_SPEF=build/flow/6_final.spef``).
 
 ================================== ========== ========== =====
 Part                               Full load  Idle       Run
 ================================== ========== ========== =====
-Standard cells, internal           17.566 mW  2.360 mW   r15
-Standard cells, switching          11.269 mW  0.887 mW   r15
-Standard cells, leakage            0.736 mW   0.959 mW   r15
-Standard cells                     29.571 mW  4.206 mW   r15
-SRAM macros (9), internal          12.287 mW  0.000 mW   r15
-SRAM macros (9), switching         0.029 mW   0.000 mW   r15
-SRAM macros (9), leakage           1.160 mW   1.160 mW   r15
-SRAM macros (9)                    13.476 mW  1.160 mW   r15
-Block                              43.047 mW  5.366 mW   r15
+Standard cells, internal           17.853 mW  2.436 mW   r18
+Standard cells, switching          11.383 mW  0.946 mW   r18
+Standard cells, leakage            0.755 mW   0.992 mW   r18
+Standard cells                     29.990 mW  4.374 mW   r18
+SRAM macros (9), internal          12.287 mW  0.000 mW   r18
+SRAM macros (9), switching         0.029 mW   0.000 mW   r18
+SRAM macros (9), leakage           1.160 mW   1.160 mW   r18
+SRAM macros (9)                    13.476 mW  1.160 mW   r18
+Block                              43.466 mW  5.534 mW   r18
 ================================== ========== ========== =====
 
-Idle standard-cell power is 14.22% of full load, within the specification's
-15% (r15). Of the SRAM power at full load, the eight feature SRAMs draw
-13.020 mW and the list SRAM 0.456 mW.
+Idle standard-cell power is 14.58% of full load, within the specification's
+15% (r18; 14.22% in r15, before the scan-enable tree). Of the SRAM power at
+full load, the eight feature SRAMs draw 13.020 mW and the list SRAM
+0.456 mW.
 
 The SRAM rows are estimates. The fakeram Liberty is characterized at 0.7 V
 and 25 C only and is read unscaled at SS. It charges a fixed energy per clock
@@ -400,7 +403,7 @@ edge (1.345 pJ) and per pin toggle (0.013 pJ), whatever the slew or load, and
 a fixed leakage of 128.9 uW per macro, which makes up the whole idle SRAM
 figure, since every SRAM clock is gated when idle.
 
-The sign-off's power figure is 64.9 mW at SS (r15). It is the average over
+The sign-off's power figure was 64.9 mW at SS in r15. It is the average over
 the whole workload run, reset and idle tail included, with the 3.5 mW
 allowance added to each SRAM, and it is the figure behind the drop of
 section 4.
@@ -439,21 +442,19 @@ section 6.
 13 Open Items
 ================
 
-The block is not signed off. The items below stay open after r15, each with
-its figure.
+The block is not signed off. The items below stay open after r18, each with
+its figure. They were measured on the routed database before the ECO stage,
+whose detailed route the router stopped twice (DRT-1231).
 
 ============================== ===================================================== =====
 Item                           Figure                                                Run
 ============================== ===================================================== =====
-Setup at SS                    -19.1 ps at 15 endpoints, on a lane's paths from      r15
-                               s6_finite to s7_mask, behind a net that routing made
-                               longer than its global-route estimate
-Hold                           -5.0 ps at FF and -4.4 ps at SS, four endpoints       r15
-Clock-pin slew at TT           80.5 ps against 60 ps at 8 register pins              r15
-Data transition at SS          60 pins over 320 ps, worst 376 ps on scan-enable      r15
-                               pins of the weight unit
-RTL against final netlist      956 registers differ in the sign-off's comparison,    r13, r15
-                               cause not established
-ECO on the extracted wires     not run on the database of r15                        r15
+Setup at SS                    -4.0 ps at 2 endpoints, from u_prefetch.skid_read_q   r18
+                               to the staging slot
+Hold                           -10.8 ps at SS and -1.6 ps at FF, 5 endpoints         r18
+Port-register skew             57.5 ps against 46.9 ps at two u_fmem.write_data_q    r18
+                               registers
+Clock-pin slew at TT           76.7 ps against 60 ps at one lane register            r18
+Data transition at SS          13 pins over 320 ps, worst 423 ps                     r18
+ECO on the extracted wires     repairs made, detailed route not completed            r18
 ============================== ===================================================== =====
-

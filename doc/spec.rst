@@ -89,7 +89,8 @@ cell count is nearest 50,000, and eight lanes are chosen only if the group sizes
 of the SoC meet the condition of section 7. The first synthesis gave 92,351
 cells at four lanes and 65,420 at two (runs r01), so LANES is 2. The frozen
 RTL, retimed after the first placement, synthesizes to 66,309 cells (runs
-r15). A job then takes 256 cycles and a head 512 lane-cycles, the same work
+r15), and to 66,103 once register arrays are mapped before optimization
+(runs r18). A job then takes 256 cycles and a head 512 lane-cycles, the same work
 per lane as 128 cycles at four lanes. LANES must not exceed 8, because the
 freeze of section 6 needs at least four cycles per point.
 
