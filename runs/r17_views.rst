@@ -199,3 +199,7 @@ The abstract carries no antenna figures and was not used in a routed top.
 The shift mode has no model. The resolved shift SDC was not read back. The
 sign-off's check of rebuilt views was not run, and the target is not yet
 included by the Makefile.
+
+The committed views were later replaced by those of r18, built by make views
+from r18's final database, whose comparison also passed (every port figure
+within 5 ps at SS and FF; runs/r18_closure.rst).
