@@ -16,6 +16,10 @@ set scripts [file dirname [info script]]/../scripts
 
 read_corner_liberty
 read_db $out/5_route.odb
+
+# Nets named as in the SPEF of flow/extract.tcl
+source $scripts/net_names.tcl
+puts "eco: [rename_nets_apart_from_instances] nets renamed apart from instances"
 read_built_sdc $::env(FLOW_SDC)
 free_scan_enable
 set_kit_rc
@@ -24,6 +28,7 @@ set_clock_rc
 source $scripts/clock_report.tcl
 source $scripts/clock_balance.tcl
 source $scripts/port_skew.tcl
+source $scripts/clock_eco.tcl
 source $scripts/flow_figures.tcl
 
 # Extracted in a session of its own (flow/extract.tcl), since extraction
@@ -40,9 +45,10 @@ write_clock_report $out/5_eco.before.clock.rpt 5_eco_before
 # detailed route
 set clean [expr {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
                  && [sta::max_slew_violation_count] == 0
-                 && [llength [dict keys [port_skew_outliers 35.0]]] == 0}]
+                 && [llength [dict keys [port_skew_outliers 35.0]]] == 0
+                 && [llength [registers_on_middle_nets 60.0]] == 0}]
 if {$clean} {
-  puts "eco: timing, slew and port skew are met on the extracted wires, no change"
+  puts "eco: timing, slew, port skew and the clock tree are met on the extracted wires, no change"
   set handle [open $out/5_eco.figures w]
   puts $handle [format "%-22s %s" router_violations [figure_from $out/5_route.figures router_violations]]
   puts $handle [format "%-22s %d" eco_nets_rerouted 0]
@@ -87,13 +93,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock tree: registers on a middle-level net of the tree move to a leaf
+# net, the weakest driver ahead of a late port register's group is sized
+# up, and the port registers still outside 35 ps move to another leaf net
+# (scripts/clock_eco.tcl, scripts/port_skew.tcl)
+adopt_leaf_nets 60.0
+speed_late_port_groups 35.0 70.0
 align_port_registers 35.0 20.0 40.0 ""
 
 # Slew and capacitance first: global routing left a few dozen data pins
-# over the 320 ps transition limit after its own repair (runs r10)
+# over the 320 ps transition limit after its own repair (runs r10). The
+# nets that the repairs create have no extracted wires in this session
+# (EST-0027), and the router draws them anew, so slew is repaired with a
+# 20% margin and setup with 5 ps, which the sign-off's extraction of the
+# new wires may take back.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS)
 
@@ -156,6 +172,22 @@ global_route -end_incremental
 
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The tree's root nets carry the tree builder's non-default rule (double
+# spacing). Read back from the database, their routed pin connections sit
+# at single spacing from the VDD and VSS rails on M1 and M2, which the
+# detailed router then counts against the rule: 1,014 of its 1,019 markers
+# after two passes over r18's ECO were such pairs. The router rips those
+# nets up without end and stops on a pin without access point (DRT-1231).
+# Their wires are drawn already, so the rule is taken off before the route.
+set without_rule 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr without_rule
+  }
+}
+puts "eco: non-default rule taken off $without_rule clock nets before the route"
 # The router can stop with DRT-1231 on a pin that has no access point, on a
 # net that the ECO did not touch. That net loses its wires too and the route
 # is run again, at most five times.

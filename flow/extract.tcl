@@ -8,6 +8,10 @@ source [file dirname [info script]]/common.tcl
 set out $::env(FLOW_OUT)
 
 read_db $out/5_route.odb
+
+# The SPEF names nets as the ECO stage will, apart from instances
+source [file dirname [info script]]/../scripts/net_names.tcl
+puts "extract: [rename_nets_apart_from_instances] nets renamed apart from instances"
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -16,17 +16,11 @@ set_clock_rc
 # Views
 # ------------------------------------------------------------------------------
 
-# insert_buffer numbers buffer and net names apart, so a tree's buffer and
-# another tree's net can end up with one name, which a Verilog reader
-# refuses (the enable tree's scan_en_tree_0_01 in r18). Such nets are renamed.
+# Nets that share a name with an instance are renamed (scripts/net_names.tcl).
+# After the ECO stage none are left; the route as the router left it has them.
+source $scripts/net_names.tcl
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
+set renamed [rename_nets_apart_from_instances]
 puts "final: $renamed nets renamed apart from instances"
 
 # The netlist leaves out the cells without logic, for gate simulation

@@ -42,7 +42,7 @@ FLOW_PLACE_DENSITY ?= 0.60
 FLOW_REPAIR_PASSES  ?= 100
 FLOW_HOLD_MARGIN_PS ?= 10
 FLOW_GRT_HOLD_MARGIN_PS ?= 15
-FLOW_ECO_HOLD_MARGIN_PS ?= 3
+FLOW_ECO_HOLD_MARGIN_PS ?= 5
 
 # Database that the final stage takes: the ECO stage's repair on the
 # extracted wires, or 5_route for the database as the detailed router left
@@ -236,7 +236,7 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/route.stamp
 
 # Timing and port-skew ECO on the routed database, with incremental routing
 $(FLOW_OUT)/extract.stamp: $(FLOW_OUT)/5_route.odb FORCE
-	@$(STAMP) $@ "" $(FLOW_OUT)/5_route.odb $(FLOW_TCL) flow/extract.tcl
+	@$(STAMP) $@ "" $(FLOW_OUT)/5_route.odb $(FLOW_TCL) flow/extract.tcl scripts/net_names.tcl
 
 $(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/extract.stamp
 	$(call timed,5_extract,$(OPENROAD) flow/extract.tcl)
@@ -244,7 +244,8 @@ $(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/extract.stamp
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/5_route.spef FORCE
 	@$(STAMP) $@ "$(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_ECO_HOLD_MARGIN_PS)" \
 	  $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef $(LATE_TCL) flow/eco.tcl scripts/clock_report.tcl \
-	  scripts/clock_balance.tcl scripts/port_skew.tcl scripts/flow_figures.tcl $(SDC_FILES)
+	  scripts/clock_balance.tcl scripts/port_skew.tcl scripts/clock_eco.tcl scripts/net_names.tcl \
+	  scripts/flow_figures.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(call timed,5_eco,$(OPENROAD_ROUTE) flow/eco.tcl)
@@ -255,7 +256,7 @@ $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.stamp
 
 $(FLOW_OUT)/final.stamp: $(FLOW_OUT)/$(FLOW_FINAL_SOURCE).odb FORCE
 	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_FINAL_SOURCE)" $(FLOW_OUT)/$(FLOW_FINAL_SOURCE).odb $(LATE_TCL) flow/final.tcl \
-	  scripts/clock_report.tcl scripts/flow_figures.tcl $(SDC_FILES)
+	  scripts/clock_report.tcl scripts/flow_figures.tcl scripts/net_names.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.stamp
 	$(call timed,6_final,$(OPENROAD) flow/final.tcl)
