@@ -159,8 +159,8 @@ names are those of the Acrux-DAS Specification, section 13.
 2 Implementation Findings
 =============================
 
-The routed design of r15 was read against the sign-off's open classes, and
-each cause was followed into the flow. The findings below give the case,
+The routed designs of r15 and r18 were read against the sign-off's open
+classes, and each cause was followed into the flow. The findings below give the case,
 its severity, the fix and the run that covers it. Run names are those of
 the implementation runs (runs/runs.rst).
 
@@ -242,3 +242,49 @@ the implementation runs (runs/runs.rst).
        arc from the block's own derated timing, with the early tables in
        separate files.
      - views-compare, r17
+   * - I9
+     - The ECO's detailed route never converged and stopped on DRT-1231
+       (r16, r18). After two passes over r18's ECO, 1,014 of the router's
+       1,019 markers were metal spacing on M1 and M2 between the VDD and VSS
+       rails and the tree's root nets, which carry the tree builder's
+       double-spacing rule. Read back from the database, their routed pin
+       connections sit at single spacing from the rails, which the router
+       cannot repair, so it ripped those nets up in every pass and at last
+       reached a pin without an access point. Each pass took 23 to 25 minutes.
+     - high
+     - The ECO stage takes the non-default rule off the clock nets before its
+       detailed route; their wires are already drawn. On the same database
+       the first pass then took 8:51 and left 204 markers, all at rerouted
+       nets.
+     - r19
+   * - I10
+     - The tree builder hung a lane register (g_lane[1].u_lane.s5_weight[0][0])
+       on a middle-level net of its gate's tree, 100 um from the driver,
+       whose other loads are leaf buffers. Its clock pin saw 76.7 ps at TT
+       against 60 ps.
+     - medium
+     - The ECO stage moves each register on such a net with over 60 ps at SS
+       to the nearest leaf net among the net's loads (7.7 um away here).
+     - clocks check, r19
+   * - I11
+     - A branch-alignment BUFx2 drove 43 um of wire to the clock gate of u_fmem
+       write group 2 (100 ps of slew, 98.5 ps of delay at SS), so that group
+       arrived late and two of its port registers missed the port-skew window
+       (57.5 and 47.3 ps against 46.9 at SS).
+     - medium
+     - The ECO stage sizes up the weakest driver on a late port register's
+       clock path, one size at a time, until the register is inside 35 ps,
+       and keeps a size only where no more port registers fall outside
+       (BUFx2 to BUFx4f here: 34.4 ps worst at SS on r18's wires).
+     - clocks check, r19
+   * - I12
+     - insert_buffer numbers buffer and net names apart, so 523 nets of the
+       scan-enable tree took the names of other tree buffers. The SPEF reader
+       then took those nets' nodes for pins of the instances and dropped them
+       (STA-1652), so the ECO timed the tree's nets without their wires.
+     - low
+     - The extraction, the ECO and the final stage rename such nets alike
+       before writing or reading the SPEF. The place stage still creates the
+       names; distinct net names there would rebuild every stage from
+       placement and were left for the next full run.
+     - r19

@@ -101,12 +101,23 @@ adopt_leaf_nets 60.0
 speed_late_port_groups 35.0 70.0
 align_port_registers 35.0 20.0 40.0 ""
 
+# The repairs below time the nets that they create on the placement
+# estimate, and every routed net on its extracted wires: the estimate is
+# made for all nets once the clock edits are done (an estimate kept across
+# pin moves stops the estimator, EST-0104), and the SPEF is then read again
+# over it. Without an estimate, the new nets had no wires at all (EST-0027),
+# and in r19's first ECO two slew buffers that looked free made a setup path
+# 47 ps late once routed.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/5_route.spef
+}
+
 # Slew and capacitance first: global routing left a few dozen data pins
 # over the 320 ps transition limit after its own repair (runs r10). The
-# nets that the repairs create have no extracted wires in this session
-# (EST-0027), and the router draws them anew, so slew is repaired with a
-# 20% margin and setup with 5 ps, which the sign-off's extraction of the
-# new wires may take back.
+# nets that the repairs create are timed on the placement estimate, and the
+# router draws them anew, so slew is repaired with a 20% margin and setup
+# with 5 ps.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(FLOW_REPAIR_PASSES)
@@ -190,39 +201,80 @@ foreach net [$block getNets] {
 puts "eco: non-default rule taken off $without_rule clock nets before the route"
 # The router can stop with DRT-1231 on a pin that has no access point, on a
 # net that the ECO did not touch. That net loses its wires too and the route
-# is run again, at most five times.
+# is run again, at most five times. Returns the router's last marker count.
+proc route_with_retry {violations_file} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $violations_file -verbose 1} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    # The error itself says only DRT-1231, and the pins are named in the log
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $messages]]
+    if {$attempt >= 5 || ![llength $pins]} {
+      error "detailed route after the ECO failed: $message"
+    }
+    foreach line $pins {
+      regexp {Pin (\S+) does not} $line -> pin
+      set term [[ord::get_db_block] findITerm $pin]
+      if {$term eq "NULL"} {
+        error "detailed route after the ECO failed on $pin, which the database does not name"
+      }
+      set net [$term getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: $pin had no access point, the wires of [$net getName] removed"
+    }
+    puts "eco: route repeated, attempt [expr {$attempt + 1}]"
+  }
+  set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
+  if {![llength $counts]} {
+    error "no violation count in the detailed route output"
+  }
+  return [lindex $counts end]
+}
+
+# Signal nets that the router's marker file names
+proc marker_nets {violations_file} {
+  set handle [open $violations_file]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $nets} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
 set violations_file $out/5_eco.drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $violations_file -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
+set violations [route_with_retry $violations_file]
+
+# The router can end with a few markers at rerouted nets that its later
+# passes no longer move (r19: 15, shorts and end-of-line keep-outs on M2
+# and M3 and cut spacing on V5). The nets that the markers name lose their
+# wires and are routed again, at most three times.
+for {set pass 1} {$violations > 0 && $pass <= 3} {incr pass} {
+  set nets [marker_nets $violations_file]
+  if {![llength $nets]} {
     break
   }
-  # The error itself says only DRT-1231, and the pins are named in the log
-  set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $messages]]
-  if {$attempt >= 5 || ![llength $pins]} {
-    error "detailed route after the ECO failed: $message"
-  }
-  foreach line $pins {
-    regexp {Pin (\S+) does not} $line -> pin
-    set term [[ord::get_db_block] findITerm $pin]
-    if {$term eq "NULL"} {
-      error "detailed route after the ECO failed on $pin, which the database does not name"
+  file copy -force $violations_file $out/5_eco.drc.pass$pass.rpt
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the router's marker names $name, which the database does not hold"
     }
-    set net [$term getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: $pin had no access point, the wires of [$net getName] removed"
   }
-  puts "eco: route repeated, attempt [expr {$attempt + 1}]"
+  puts "eco: $violations markers left, the wires of [llength $nets] nets removed, clean-up route $pass"
+  set violations [route_with_retry $violations_file]
 }
-set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
-if {![llength $counts]} {
-  error "no violation count in the detailed route output"
-}
-set violations [lindex $counts end]
 
 set fillers {}
 foreach vt {L R SL} {
