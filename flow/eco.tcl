@@ -29,6 +29,7 @@ source $scripts/clock_report.tcl
 source $scripts/clock_balance.tcl
 source $scripts/port_skew.tcl
 source $scripts/clock_eco.tcl
+source $scripts/constant_outputs.tcl
 source $scripts/flow_figures.tcl
 
 # Extracted in a session of its own (flow/extract.tcl), since extraction
@@ -101,6 +102,10 @@ adopt_leaf_nets 60.0
 speed_late_port_groups 35.0 70.0
 align_port_registers 35.0 20.0 40.0 ""
 
+# Constant outputs whose buffer stands over 200 um from its port get it
+# moved beside the port with a tie cell of its own (scripts/constant_outputs.tcl)
+tie_far_constant_outputs 200.0
+
 # The repairs below time the nets that they create on the placement
 # estimate, and every routed net on its extracted wires: the estimate is
 # made for all nets once the clock edits are done (an estimate kept across
@@ -124,12 +129,13 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes $::env(FLOW_REP
 unset_dont_use {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN_PS)
 
-# Unchanged cells are locked while the new and resized ones are legalized
+# Unchanged cells are locked while the new, resized and moved ones are
+# legalized
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $insts_before $name]
-      && [lindex [dict get $insts_before $name] 0] eq [[$inst getMaster] getName]
+      && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -245,7 +245,7 @@ $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/5_route.spef FORCE
 	@$(STAMP) $@ "$(FLOW_ROUTE_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_ECO_HOLD_MARGIN_PS)" \
 	  $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef $(LATE_TCL) flow/eco.tcl scripts/clock_report.tcl \
 	  scripts/clock_balance.tcl scripts/port_skew.tcl scripts/clock_eco.tcl scripts/net_names.tcl \
-	  scripts/flow_figures.tcl $(SDC_FILES)
+	  scripts/constant_outputs.tcl scripts/flow_figures.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(call timed,5_eco,$(OPENROAD_ROUTE) flow/eco.tcl)
