@@ -23,9 +23,10 @@ the Acrux-DAS Interface Specification, and the function in the Acrux-DAS
 Specification.
 
 Each figure below names the run that gave it. The datasheet was first
-written from r15, and the power and the open items are those of r18, the
-latest run. The outline, the pins and the power grid are the same in both.
-The block is not signed off yet, and section 13 lists what is open.
+written from r15; the clock insertion, the power, the views and section 13
+give r19, the run of record (r18's routed database after the ECO stage).
+The outline, the pins and the power grid are the same in r15, r18 and r19.
+Section 13 gives the sign-off's verdict on r19.
 
 The block contains nine SRAM macros of the ASAP7 platform, eight
 fakeram_256x128 and one fakeram_256x64. They are abstract models with a LEF
@@ -164,7 +165,7 @@ Specification, section 9, sets for the drop.
 clk and pclk are asynchronous to each other, and the block has no clock
 generator or divider of its own. The insertion delay from each clock pin to
 the registers is given below, as the mean over the registers of the midpoint
-of early and late arrival, from the sign-offs of r15 and r18.
+of early and late arrival, from the sign-offs of r15, r18 and r19.
 
 ======= =========== =========== =========== =====
 Clock   SS          TT          FF          Run
@@ -173,12 +174,14 @@ clk     454.5 ps    339.4 ps    274.1 ps    r15
 pclk    183.4 ps    130.8 ps    101.7 ps    r15
 clk     469.0 ps    347.6 ps    278.7 ps    r18
 pclk    177.3 ps    126.8 ps    99.3 ps     r18
+clk     468.8 ps    347.4 ps    278.6 ps    r19
+pclk    177.3 ps    126.8 ps    99.3 ps     r19
 ======= =========== =========== =========== =====
 
 The SoC balances each clock pin as one sink with this insertion delay. The
 port budgets of section 6 count from the same mean arrival, and the 895 clk
 port registers lie within 46.9 ps of it (38.5 ps at SS and 38.1 ps at FF,
-r15). The spread over all registers, from the flow's final clock report of
+r15; 41.2 ps at SS, 36.4 ps at TT and 43.0 ps at FF, r19). The spread over all registers, from the flow's final clock report of
 r15, is listed below.
 
 ======= ======= ================ =================== =====
@@ -371,29 +374,30 @@ and no clock stop is needed to meet the idle limit of section 11.
 11 Power
 ===========
 
-Power is taken at SS (0.63 V, 100 C) on the extracted wires of r18 with the
+Power is taken at SS (0.63 V, 100 C) on the extracted wires of r19 with the
 activity of the workload run of the testbench on the final netlist. Full load
 is the sustained window of that run (6,347.9 to 17,153.7 ns) and idle its
 quiet tail (17,789.1 to 19,889.8 ns), in which clk runs and no port offers a
 transfer. The table below was written by ``make power-report`` with the
-final database and extraction of r18 (``POWER_SPEF=build/flow/6_final.spef``).
+final database and extraction of r19 (``POWER_SPEF=build/flow/6_final.spef``;
+r18 gave 43.466 and 5.534 mW).
 
 ================================== ========== ========== =====
 Part                               Full load  Idle       Run
 ================================== ========== ========== =====
-Standard cells, internal           17.853 mW  2.436 mW   r18
-Standard cells, switching          11.383 mW  0.946 mW   r18
-Standard cells, leakage            0.755 mW   0.992 mW   r18
-Standard cells                     29.990 mW  4.374 mW   r18
-SRAM macros (9), internal          12.287 mW  0.000 mW   r18
-SRAM macros (9), switching         0.029 mW   0.000 mW   r18
-SRAM macros (9), leakage           1.160 mW   1.160 mW   r18
-SRAM macros (9)                    13.476 mW  1.160 mW   r18
-Block                              43.466 mW  5.534 mW   r18
+Standard cells, internal           17.862 mW  2.437 mW   r19
+Standard cells, switching          11.373 mW  0.947 mW   r19
+Standard cells, leakage            0.756 mW   0.993 mW   r19
+Standard cells                     29.991 mW  4.378 mW   r19
+SRAM macros (9), internal          12.287 mW  0.000 mW   r19
+SRAM macros (9), switching         0.029 mW   0.000 mW   r19
+SRAM macros (9), leakage           1.160 mW   1.160 mW   r19
+SRAM macros (9)                    13.476 mW  1.160 mW   r19
+Block                              43.467 mW  5.538 mW   r19
 ================================== ========== ========== =====
 
-Idle standard-cell power is 14.58% of full load, within the specification's
-15% (r18; 14.22% in r15, before the scan-enable tree). Of the SRAM power at
+Idle standard-cell power is 14.60% of full load, within the specification's
+15% (r19; 14.58% in r18, 14.22% in r15, before the scan-enable tree). Of the SRAM power at
 full load, the eight feature SRAMs draw 13.020 mW and the list SRAM
 0.456 mW.
 
@@ -412,8 +416,8 @@ section 4.
 12 Hand-off Views
 =================
 
-The views are built from the final database (r15) by ``make views`` into
-build/flow/views. The LEF abstract and the two Liberty models are also kept
+The views are built from the final database (r19; first from r15) by
+``make views`` into build/flow/views. The LEF abstract and the two Liberty models are also kept
 in the views folder of the project. The views are listed below.
 
 ====================== ========================== ===================================
@@ -442,19 +446,20 @@ section 6.
 13 Open Items
 ================
 
-The block is not signed off. The items below stay open after r18, each with
-its figure. They were measured on the routed database before the ECO stage,
-whose detailed route the router stopped twice (DRT-1231).
+The sign-off of r19 passed (SIGNOFF PASS, 29 checks passed, five not
+applicable), and nothing stands in its open-item list. The items below are
+what that run's notes and the datasheet leave as estimates or unshown.
 
 ============================== ===================================================== =====
-Item                           Figure                                                Run
+Item                           Figure or reason                                      Run
 ============================== ===================================================== =====
-Setup at SS                    -4.0 ps at 2 endpoints, from u_prefetch.skid_read_q   r18
-                               to the staging slot
-Hold                           -10.8 ps at SS and -1.6 ps at FF, 5 endpoints         r18
-Port-register skew             57.5 ps against 46.9 ps at two u_fmem.write_data_q    r18
-                               registers
-Clock-pin slew at TT           76.7 ps against 60 ps at one lane register            r18
-Data transition at SS          13 pins over 320 ps, worst 423 ps                     r18
-ECO on the extracted wires     repairs made, detailed route not completed            r18
+SRAM timing, power and drop    estimates: the fakeram views are typical only and     r19
+                               have no layout
+Rule deck                      ran on 89 of the die's 442 windows (the sign-off's    r19
+                               sampling); 0 markers there
+RTL comparison                 scan_en and test_mode held at 0; 13 of 34,981         r19
+                               compare points rest on random runs
+Clean rebuild                  r19 starts from r18's routed database; the flow of    r19
+                               38a9f9d was not run from synthesis
+Shift-mode timing model        none; the scan ports follow the budget of section 6   r19
 ============================== ===================================================== =====

@@ -34,6 +34,10 @@ r16  84cfb5e   ECO, stopped   +3.0     \-        +3.2     0         \-        \-
 r17  c79d8e8   views          \-       \-        \-       \-        \-        \-
 r18  c98810d   global route   -26.6    -0.25     +7.0     0         \-        \-
 r18  c98810d   sign-off       -4.0     -0.01     -10.8    0         0 / 0     11,316
+r19a 20e89c8   ECO, extracted -47.4    -0.29     +1.3     0         15        \-
+r19b c2ee99a   final stage    +2.7     0.0       +4.3     0         0         11,324
+r19  38a9f9d   final stage    +4.8     0.0       +4.2     0         0         11,325
+r19  38a9f9d   sign-off       +4.8     0.0       +4.8     0         0 / 0     11,325
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -55,11 +59,17 @@ route) and r16_eco_r15.rst (the ECO stage on r15's routed database, stopped
 by DRT-1231; its slack is after repair, before routing) and r17_views.rst
 (the hand-off views of r15 and their comparison with the block) and
 r18_closure.rst (the open classes of r15 at their causes; sign-off on the
-routed database before the ECO).
+routed database before the ECO) and r19_eco_closure.rst (the ECO stage
+completed on r18's routed database: why its route never ended, two failed
+ECO results and the final one with its sign-off).
+The r19 rows start from r18's routed database; r19a and r19b are ECO
+results that were read and not taken, and r19's final-stage figures are
+those of the final stage, which reads the SPEF at SS and FF as the
+sign-off does.
 For r13 the DRC column gives the router's violations and then the rule
 deck's markers.
 The hold column gives the worst of SS and FF where both were timed.
 
-runs/signoff.csv holds the main figures of the sign-off run of r15. It is
+runs/signoff.csv holds the main figures of the sign-off run of r19. It is
 written by ``signoff run signoff/acrux_das.toml --record`` and is not edited
 by hand; the sign-off's record check compares each later run with it.
