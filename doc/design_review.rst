@@ -288,3 +288,14 @@ the implementation runs (runs/runs.rst).
        names; distinct net names there would rebuild every stage from
        placement and were left for the next full run.
      - r19
+   * - I13
+     - A clean clone of the flow of r19 gave synthesis, floorplan, grid, scan
+       swap, global placement and stitching databases equal to r18's byte for
+       byte, but a placed database that differs by one cell mirrored by the
+       place stage's optimize_mirroring (22,580 against 22,581). A rebuild
+       therefore diverges from r18's database after placement.
+     - medium
+     - None yet. The cause inside the mirroring step (threads or an order of
+       equal gains) is not found; a rebuild from a clean checkout gives its
+       own database, which needs its own route, ECO and sign-off.
+     - r19 (clean clone, not finished)

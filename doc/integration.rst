@@ -459,7 +459,8 @@ Rule deck                      ran on 89 of the die's 442 windows (the sign-off'
                                sampling); 0 markers there
 RTL comparison                 scan_en and test_mode held at 0; 13 of 34,981         r19
                                compare points rest on random runs
-Clean rebuild                  r19 starts from r18's routed database; the flow of    r19
-                               38a9f9d was not run from synthesis
+Clean rebuild                  r19 starts from r18's routed database; a clean run    r19
+                               of 38a9f9d diverged at placement (one mirrored
+                               cell) and was not finished
 Shift-mode timing model        none; the scan ports follow the budget of section 6   r19
 ============================== ===================================================== =====

@@ -217,4 +217,16 @@ idle, idle standard-cell power 14.60%), make views-compare PASS.
 
 Not done: the whole flow from a clean checkout with this commit's flow;
 r19 starts from r18's routed database, whose stage stamps equal the
-committed flow's.
+committed flow's. A clean clone of 38a9f9d was started with ``make final``
+late in the session. Its 1_synth.v, 2_floorplan, 2_pdn, 2_scan, 3_gpl and
+3_stitch databases have the same md5 sums as r18's; its 3_place database
+does not, and the only difference in the two placement logs is::
+
+   < [INFO DPL-0020] Mirrored 22581 instances        (r18)
+   > [INFO DPL-0020] Mirrored 22580 instances        (clean clone)
+   < [INFO DPL-0022] HPWL after           468642.7 u
+   > [INFO DPL-0022] HPWL after           468642.6 u
+
+so the mirroring step of the place stage does not repeat exactly, and the
+later stages of a clean rebuild diverge from r18's. That rebuild was not
+finished in the session.

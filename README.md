@@ -10,36 +10,34 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off. Release 1.0.** The whole sign-off runs on routed
-GDS in both modes. Its latest run, r18 (runs/r18_closure.rst, flow of commit
-c98810d, sign-off figures recorded in runs/signoff.csv), ended SIGNOFF FAIL
-only because the rtl check, which now passes, still had its row in the
-open-item list. That row is removed. Every other check passes but setup
-and hold by up to 10.8 ps, port skew and clock-pin slew at three registers,
-and transition at 13 data pins, each listed in signoff/pending, so with the
-list as it now stands the verdict is SIGNOFF OPEN (not rerun). r18's final database was taken from the routed
-database before the ECO, because the ECO stage's detailed route was stopped
-twice by the router (DRT-1231). The table gives the specification's targets
-against r18 unless another run is named.
+**Status: SIGNOFF PASS** on r19 (flow of commit 38a9f9d): 29 checks passed, five not applicable (frozen, antenna, levels, faults, record), nothing in signoff/pending. **Release 1.1.**
+
+The run of record is r19 (runs/r19_eco_closure.rst): r18's routed database
+(synthesis to detailed route with the flow of commit c98810d, whose stage
+stamps equal the committed flow's) taken through the ECO stage, the final
+stage and the views by the flow of commit 38a9f9d, and the whole sign-off
+run on that database with its figures recorded in runs/signoff.csv. The
+table gives the specification's targets against r19 unless another run is
+named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 938 ps, 5% OCV | slack >= 0 | -4.0 ps, 2 endpoints | r18 |
-| Hold at SS, TT and FF | slack >= 0 | -10.8 ps SS, -1.6 ps FF, 5 endpoints | r18 |
-| Port-register skew | within 46.9 ps of the mean | 57.5 ps at 2 registers | r18 |
-| Clock-pin slew at TT | at most 60 ps | 76.7 ps at 1 pin | r18 |
-| Data transition | at most 320 ps | 13 pins over at SS, worst 423 ps | r18 |
-| Throughput | at most 512 lane-cycles per head | 512 (256 cycles at 2 lanes) | r18 |
-| Size | about 50,000 cells | 82,957 placed cells with scan, tree and repair (LANES = 2) | r18 |
-| Outline | die at most 41,000 um2, 1.6:1, long east-west | die 254.772 x 160.920 um (40,997.9 um2) | r18 |
-| Starting utilization | 54% | 55.5% after placement; 59.7% routed | r18 |
-| SLVT share | at most 35% of cells | 4.7% | r18 |
-| Idle power | at most 15% of full load | 14.58% (standard cells, SS, extracted wires) | r18 |
-| Power at SS, workload | \- | 43.5 mW full load, 5.5 mW idle (SRAMs 13.5 and 1.2 mW, estimates) | r18 |
-| Static IR drop | at most 3% per rail | 0.82% VDD, 0.76% VSS | r18 |
-| Signal layers | M1 to M7, no router violation | M2 to M7, 0 violations | r18 |
-| Rule deck | no marker | 0 (stock markers counted apart) | r18 |
-| RTL against final netlist | equal | equal (rtl check passes) | r18 |
+| Setup at SS, 938 ps, 5% OCV | slack >= 0 | +4.8 ps at SS (+135.9 TT, +196.4 FF); shift mode +4.5 ns | r19 |
+| Hold at SS, TT and FF | slack >= 0 | +8.0 ps SS, +9.2 ps TT, +4.8 ps FF | r19 |
+| Port-register skew | within 46.9 ps of the mean | 41.2 ps SS, 36.4 ps TT, 43.0 ps FF | r19 |
+| Clock-pin slew at TT | at most 60 ps | 58.4 ps, 0 of 11,045 pins over | r19 |
+| Data transition | at most 320 ps | 0 pins over; worst 257 ps at SS | r19 |
+| Throughput | at most 512 lane-cycles per head | 512 (256 cycles at 2 lanes) | r19 |
+| Size | about 50,000 cells | 83,021 placed cells with scan, tree and repair (LANES = 2) | r19 |
+| Outline | die at most 41,000 um2, 1.6:1, long east-west | die 254.772 x 160.920 um (40,997.9 um2) | r19 |
+| Starting utilization | 54% | 55.5% after placement (r18); 59.8% routed | r19 |
+| SLVT share | at most 35% of cells | 4.7% | r19 |
+| Idle power | at most 15% of full load | 14.60% (standard cells, SS, extracted wires of the final stage) | r19 |
+| Power at SS, workload | \- | 43.5 mW full load, 5.5 mW idle (SRAMs 13.5 and 1.2 mW, estimates); 65.2 mW over the whole workload run (sign-off) | r19 |
+| Static IR drop | at most 3% per rail | 0.81% VDD, 0.76% VSS | r19 |
+| Signal layers | M1 to M7, no router violation | M2 to M7, 0 violations | r19 |
+| Rule deck | no marker | 0 (57,059 markers of 18 rules that stock blocks break too, counted apart; the deck ran on 89 of the die's 442 windows) | r19 |
+| RTL against final netlist | equal | equal (rtl check passes; 13 of 34,981 compare points rest on 64 random runs of 20,000 cycles) | r19 |
 
 ## What is closed and what is open
 
@@ -48,16 +46,12 @@ model check of the scheduler (make model); the bit-exact reference model; the
 full RTL at LANES = 2 with every unit and all nine SRAM macros; the
 self-checking testbench, whose twelve runs pass on the RTL and at LANES = 4 and
 8 (make bench-lanes), with coverage and mutants passing; the four-state reset
-check; gate-level runs of the synthesised and the final netlist; equivalence
-of the final netlist with the synthesised one and with the RTL (r18, after
-synthesis stopped merging the words of register arrays); structure,
-crossings, grid, macros, placement, parasitics, corners, constraints,
-exceptions, routing, LVS-style tracing of the GDS, power and static drop on
-the routed database of r18; the scan shift through all sixteen chains, the
-four-state reset check and idle power on the same database; the hand-off
-views (make views) and their comparison with the block (make views-compare,
-every port figure within 5 ps at SS and FF, r18); the integration datasheet
-(doc/integration.rst).
+check; gate-level runs of the synthesised and the final netlist; the whole
+sign-off on the routed database of r19 (SIGNOFF PASS with `signoff run signoff/acrux_das.toml --record`, commit 38a9f9d plus the views of r19); the scan shift
+through all sixteen chains, the four-state reset check and idle power on the
+same database; the hand-off views (make views) and their comparison with the
+block (make views-compare, every port figure within 5 ps at SS and FF, r19);
+the integration datasheet (doc/integration.rst).
 
 The level is flat: acrux_das has no hardened partitions, so flat timing
 across a hierarchy does not apply, and its own timing is the flat timing.
@@ -68,36 +62,61 @@ setting. A later RTL change needs a reason from a report, a review or a
 failing test, stated in its commit message. No RTL change was made after
 the freeze.
 
-Open, each in signoff/pending with its figure (r18): setup by 4.0 ps and
-hold by up to 10.8 ps at five endpoints, and 13 data pins over the
-transition limit, all on the routed database before the ECO; port skew at
-two u_fmem write registers whose leaf buffers the tree stage moved beside
-them; clock-pin slew at one lane register on a mid-level tree net. The ECO
-stage repaired setup, hold and slew on the extracted wires of r15 and r18
-(r16, r18), but its detailed route over the whole die was stopped by
-DRT-1231 on pins of untouched nets, in r16 once and in r18 twice, after
-about 50 minutes each time; the stage now recovers and repeats, and a
-complete ECO run is the next work. `make signoff` takes the ECO stage by
-default and so fails until the router completes it. Setup, hold and
-transition have three recorded attempts (r15, r16, r18) and the clock
-classes two (r15, r18); since the ECO stage has not completed on either
-database, none is declared missed for good.
+Open: nothing stands in signoff/pending. What the sign-off run of r19
+left out, from its own notes: the rule deck ran on 89 of the die's 442
+windows (another --seed draws others); the RTL comparison holds scan_en and
+test_mode at 0 and rests 13 of its 34,981 compare points on random runs;
+the SRAM figures (timing, power, drop) are estimates, since the fakeram
+views are typical only and have no layout. Not done: r19 starts from r18's
+routed database, and the whole flow has not been run from a clean checkout
+with the flow of 38a9f9d. Such a run was started late in the session: its
+synthesis, floorplan, grid, scan swap, global placement and stitching
+databases equal r18's byte for byte, but its placed database does not, by
+one instance that the placer's mirroring step (optimize_mirroring) flipped
+in r18 and not again (22,581 against 22,580 mirrored). The stages after
+placement therefore diverge from r18's, and `make signoff` from a clean
+checkout gives its own database, which has not been routed or signed off.
+The flow repeats only where that step does.
 
-## Release 1.0
+Weaknesses that stay (doc/design_review.rst, I9 to I13): the ECO stage
+takes the tree's non-default rule off the clock nets before its route, so
+the clock nets it reroutes get single spacing; the scan-enable tree's net
+names still collide with instance names at the place stage and are renamed
+in the later stages; the tree stage can still hang a register on a
+middle-level net and give a branch-alignment buffer a long wire, which the
+ECO stage corrects on the extracted wires; the place stage's mirroring step
+does not repeat exactly, so a clean rebuild diverges from r18's database.
 
-Release 1.0 is the commit that carries this section, tagged v1.0. It is not
-signed off: the items above stay open, so `signoff run --release` was not
-made. Its figures come from r18 (flow of commit c98810d). The release builds
-from a clean checkout with
+## Releases
 
-    make final FLOW_FINAL_SOURCE=5_route
-    make views FLOW_FINAL_SOURCE=5_route
-    signoff run signoff/acrux_das.toml
+Release 1.0 (tag v1.0, commit 8a48b9f) carried r18's figures and was not
+signed off.
 
-which reproduce r18's final database from the route without the ECO, and
-with `make signoff` and `make views` once the ECO stage completes. The
-views folder holds the LEF abstract and the Liberty models at SS and FF of
-r18, which the sign-off holds equal to what make views builds.
+Release 1.1 is the commit that carries this section, tagged v1.1. Its
+figures come from r19: r18's routed database (flow of commit c98810d)
+through the ECO stage, the final stage and the views of commit 38a9f9d.
+`signoff run signoff/acrux_das.toml --release` on that database ended
+SIGNOFF PASS (30 passed, its record check within 2% of runs/signoff.csv on
+22 figures; frozen, antenna, levels and faults not applicable), after the
+`--record` run that wrote runs/signoff.csv (SIGNOFF PASS, 29 passed). The
+project's own checks pass on the same database: four-state reset, scan
+shift through all sixteen chains, idle power (14.60% on the sign-off's SS
+parasitics) and make views-compare. The views folder holds r19's LEF
+abstract and Liberty models at SS and FF, which the sign-off holds equal to
+what make views builds.
+
+The release is built with
+
+    make final
+    make views
+    signoff run signoff/acrux_das.toml --release
+
+which, in a build folder holding r18's routed database, repeat r19 (the
+stage stamps of synthesis to detailed route are equal to this commit's).
+From a clean checkout the same commands run every stage, but the place stage
+does not repeat r18's placement exactly (doc/design_review.rst, I13), so
+they build a database of their own, which has not been routed or signed
+off. No database, GDS or netlist is committed.
 
 ## Tools
 
@@ -123,8 +142,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement into build/flow |
-| `make final` | clock tree, global and detailed routing, the ECO stage on the extracted wires, final database and GDS |
-| `make final FLOW_FINAL_SOURCE=5_route` | the same without the ECO stage, as in the run of record r18 |
+| `make final` | clock tree, global and detailed routing, the ECO stage on the extracted wires (r19), final database and GDS |
+| `make final FLOW_FINAL_SOURCE=5_route` | the same without the ECO stage, as r18 was signed off |
 | `make views` | hand-off views in build/flow/views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC |
 | `make views-compare` | the views' port timing against the block's on its extracted wires |
 | `make power-report` | idle and full-load power at SS from the workload run, cells and SRAMs apart |
