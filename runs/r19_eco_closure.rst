@@ -218,7 +218,7 @@ idle, idle standard-cell power 14.60%), make views-compare PASS.
 Not done: the whole flow from a clean checkout with this commit's flow;
 r19 starts from r18's routed database, whose stage stamps equal the
 committed flow's. A clean clone of 38a9f9d was started with ``make final``
-late in the session. Its 1_synth.v, 2_floorplan, 2_pdn, 2_scan, 3_gpl and
+after the sign-off of r19. Its 1_synth.v, 2_floorplan, 2_pdn, 2_scan, 3_gpl and
 3_stitch databases have the same md5 sums as r18's; its 3_place database
 does not, and the only difference in the two placement logs is::
 
@@ -229,4 +229,4 @@ does not, and the only difference in the two placement logs is::
 
 so the mirroring step of the place stage does not repeat exactly, and the
 later stages of a clean rebuild diverge from r18's. That rebuild was not
-finished in the session.
+finished.

@@ -69,7 +69,7 @@ test_mode at 0 and rests 13 of its 34,981 compare points on random runs;
 the SRAM figures (timing, power, drop) are estimates, since the fakeram
 views are typical only and have no layout. Not done: r19 starts from r18's
 routed database, and the whole flow has not been run from a clean checkout
-with the flow of 38a9f9d. Such a run was started late in the session: its
+with the flow of 38a9f9d. Such a run was started after r19's sign-off: its
 synthesis, floorplan, grid, scan swap, global placement and stitching
 databases equal r18's byte for byte, but its placed database does not, by
 one instance that the placer's mirroring step (optimize_mirroring) flipped
