@@ -295,7 +295,12 @@ the implementation runs (runs/runs.rst).
        place stage's optimize_mirroring (22,580 against 22,581). A rebuild
        therefore diverges from r18's database after placement.
      - medium
-     - None yet. The cause inside the mirroring step (threads or an order of
-       equal gains) is not found; a rebuild from a clean checkout gives its
-       own database, which needs its own route, ECO and sign-off.
+     - None yet. The place stage run twice side by side on r18's stitched
+       database at four threads gave identical logs up to the mirroring step
+       and then 22,580 and 22,579 mirrored cells. With that step alone on one
+       thread, two runs both mirrored 22,579 cells but still ended at
+       468,642.7 and 468,642.8 um of wire and different databases, so the
+       thread count is not the cause, and the cause is not found. A rebuild
+       from a clean checkout gives its own database, which needs its own
+       route, ECO and sign-off.
      - r19 (clean clone, not finished)
