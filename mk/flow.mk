@@ -77,7 +77,7 @@ define timed
 	echo "$(1) $$(( $$($(CLOCK)) - start )) s" >> $(FLOW_OUT)/run_times.txt
 endef
 
-.PHONY: synth floorplan pdn scan stitch place cts grt route eco final scan-check
+.PHONY: synth floorplan pdn scan stitch place cts grt route eco final scan-check repeat-check
 .PHONY: ci-flow check-floorplan FORCE
 FORCE:
 
@@ -293,6 +293,14 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/klayout.lyt
 
 $(FLOW_OUT)/6_final.png: $(FLOW_OUT)/6_final.odb flow/image.tcl
 	$(call picture,$(FLOW_OUT)/6_final.odb,$@,routing)
+
+# One stage run again from the build's own input and its database compared
+# with the build's byte for byte (3_place, 4_cts, 5_1_grt, 5_route, 5_eco or
+# 6_final), which shows that a rebuild from a clean checkout repeats it
+REPEAT_STAGE ?= 3_place
+
+repeat-check:
+	bash scripts/stage_repeat.sh $(REPEAT_STAGE) $(FLOW_OUT) $(FLOW_OUT)/repeat/$(REPEAT_STAGE)
 
 # Shift through every chain of the final netlist
 scan-check: $(FLOW_OUT)/6_final.scan.tsv
