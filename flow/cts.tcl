@@ -282,9 +282,7 @@ if {[catch {detailed_placement} message]} {
   set_placement_padding -global -left 0 -right 0
   detailed_placement
 }
-# optimize_mirroring is left out here too: run twice on one database it
-# mirrored 29,621 and 29,617 cells (make repeat-check on r20's tree stage,
-# review finding I13). Its gain was 1.5% of wire length.
+optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

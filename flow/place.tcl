@@ -44,10 +44,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-# optimize_mirroring is left out: on one and the same database it mirrored
-# 22,578 to 22,581 cells from run to run, at four threads and on one (review
-# finding I13, six scratch runs), so no rebuild repeated the placement. Its
-# gain was 1.1% of wire length (473,786 to 468,643 um in r18).
+optimize_mirroring
 check_placement -verbose
 
 # Buffers from repair take their supplies by the rules that the grid stored

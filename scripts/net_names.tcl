@@ -8,8 +8,7 @@
 # SPEF reader takes the net's nodes (name:index) for pins of the instance and
 # drops them (STA-1652 on the enable tree's nets in the ECO of r18). The
 # extraction, the ECO and the final stage each rename such nets the same way,
-# so the SPEF and the database agree. The enable tree names its nets apart
-# since r20; the rename stays for any other such pair.
+# so the SPEF and the database agree.
 proc rename_nets_apart_from_instances {} {
   set block [ord::get_db_block]
   set renamed 0

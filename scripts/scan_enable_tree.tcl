@@ -83,11 +83,9 @@ proc build_enable_tree {port levels} {
         set sum_y [expr {$sum_y + $y}]
       }
       set center [list [expr {$sum_x / [llength $cluster] / $dbu}] [expr {$sum_y / [llength $cluster] / $dbu}]]
-      # insert_buffer numbers both names, so the net takes a suffix of its
-      # own: one buffer's name and another's net otherwise meet (r18)
       set name ${port}_tree_${level}_$index
       insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $pins -location $center \
-        -buffer_name $name -net_name ${name}_net
+        -buffer_name $name -net_name $name
 
       # The buffer takes a numbered name, so it is found through its load
       set buffer [[[[lindex $cluster 0 0] getNet] getFirstOutput] getInst]
