@@ -294,13 +294,20 @@ the implementation runs (runs/runs.rst).
        byte, but a placed database that differs by one cell mirrored by the
        place stage's optimize_mirroring (22,580 against 22,581). A rebuild
        therefore diverges from r18's database after placement.
-     - medium
-     - None yet. The place stage run twice side by side on r18's stitched
-       database at four threads gave identical logs up to the mirroring step
-       and then 22,580 and 22,579 mirrored cells. With that step alone on one
-       thread, two runs both mirrored 22,579 cells but still ended at
-       468,642.7 and 468,642.8 um of wire and different databases, so the
-       thread count is not the cause, and the cause is not found. A rebuild
-       from a clean checkout gives its own database, which needs its own
-       route, ECO and sign-off.
-     - r19 (clean clone, not finished)
+     - low
+     - Cause found, not removed. The place stage was run twice more side by
+       side on r18's stitched database with a database written after each
+       step: the databases after the port buffers, the electrical repair,
+       the setup repair and the detailed placement were equal byte for byte,
+       and only the one after optimize_mirroring differed (22,578 against
+       22,581 mirrored cells), so that step alone does not repeat. The tree
+       stage ends with the same step (make repeat-check: 29,621 against
+       29,617). The clean rebuild r19c passed the whole sign-off with every
+       figure equal to r19's and views equal byte for byte, so the flipped
+       cells moved nothing the sign-off gives. A flow without both steps
+       (r20, commit 0e75a4c) repeated the place, tree and global-route
+       stages byte for byte (make repeat-check), but its tree left a lane-0
+       branch 151 ps late against its neighbour (-52.3 ps at global route),
+       and its ECO stopped on GRT-0703 after sizing a trunk buffer, so it
+       was not taken; the flow keeps the steps (runs/r20_repeatable_flow.rst).
+     - r19c, r20

@@ -459,8 +459,8 @@ Rule deck                      ran on 89 of the die's 442 windows (the sign-off'
                                sampling); 0 markers there
 RTL comparison                 scan_en and test_mode held at 0; 13 of 34,981         r19
                                compare points rest on random runs
-Clean rebuild                  r19 starts from r18's routed database; a clean run    r19
-                               of 38a9f9d diverged at placement (one mirrored
-                               cell) and was not finished
+Clean rebuild                  a clean clone of the same flow passed the whole       r19c
+                               sign-off with these views equal byte for byte; its
+                               databases differ in a few cell orientations
 Shift-mode timing model        none; the scan ports follow the budget of section 6   r19
 ============================== ===================================================== =====

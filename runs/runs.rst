@@ -38,6 +38,9 @@ r19a 20e89c8   ECO, extracted -47.4    -0.29     +1.3     0         15        \-
 r19b c2ee99a   final stage    +2.7     0.0       +4.3     0         0         11,324
 r19  38a9f9d   final stage    +4.8     0.0       +4.2     0         0         11,325
 r19  38a9f9d   sign-off       +4.8     0.0       +4.8     0         0 / 0     11,325
+r19c d255966   sign-off       +4.8     0.0       +4.8     0         0 / 0     11,325
+r20  0e75a4c   global route   -52.3    -1.28     +0.1     0         \-        \-
+r20  0e75a4c   ECO, stopped   -15.4    -0.15     -15.8    0         0         \-
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -61,8 +64,14 @@ by DRT-1231; its slack is after repair, before routing) and r17_views.rst
 r18_closure.rst (the open classes of r15 at their causes; sign-off on the
 routed database before the ECO) and r19_eco_closure.rst (the ECO stage
 completed on r18's routed database: why its route never ended, two failed
-ECO results and the final one with its sign-off).
-The r19 rows start from r18's routed database; r19a and r19b are ECO
+ECO results and the final one with its sign-off) and
+r19c_clean_rebuild.rst (the flow of r19 built from a clean clone and signed
+off again) and r20_repeatable_flow.rst (the place and tree stages without
+their mirroring step: repeated byte for byte, but the ECO stopped; not
+taken).
+The r19 rows start from r18's routed database; r19c is the same flow
+built from a clean clone; r20's second row gives the routed database before
+the ECO, which stopped. r19a and r19b are ECO
 results that were read and not taken, and r19's final-stage figures are
 those of the final stage, which reads the SPEF at SS and FF as the
 sign-off does.

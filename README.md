@@ -10,15 +10,18 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 
 ![Routed layout](runs/route.png)
 
-**Status: SIGNOFF PASS** on r19 (flow of commit 38a9f9d): 29 checks passed, five not applicable (frozen, antenna, levels, faults, record), nothing in signoff/pending. **Release 1.1.**
+**Status: SIGNOFF PASS** on r19 (flow of commit 38a9f9d): 29 checks passed, five not applicable (frozen, antenna, levels, faults, record), nothing in signoff/pending. The same flow rebuilt from a clean clone with `make signoff` (r19c) passed again with every figure and view equal. **Release 1.1.**
 
 The run of record is r19 (runs/r19_eco_closure.rst): r18's routed database
 (synthesis to detailed route with the flow of commit c98810d, whose stage
 stamps equal the committed flow's) taken through the ECO stage, the final
 stage and the views by the flow of commit 38a9f9d, and the whole sign-off
-run on that database with its figures recorded in runs/signoff.csv. The
-table gives the specification's targets against r19 unless another run is
-named.
+run on that database with its figures recorded in runs/signoff.csv. r19c
+(runs/r19c_clean_rebuild.rst) built every stage of the same flow from a
+clean clone and passed the whole sign-off and the project's own checks with
+the committed views and record unchanged; its figures equal r19's to the
+printed digit. The table gives the specification's targets against r19
+unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,7 +50,7 @@ full RTL at LANES = 2 with every unit and all nine SRAM macros; the
 self-checking testbench, whose twelve runs pass on the RTL and at LANES = 4 and
 8 (make bench-lanes), with coverage and mutants passing; the four-state reset
 check; gate-level runs of the synthesised and the final netlist; the whole
-sign-off on the routed database of r19 (SIGNOFF PASS with `signoff run signoff/acrux_das.toml --record`, commit 38a9f9d plus the views of r19); the scan shift
+sign-off on the routed database of r19 (SIGNOFF PASS with `signoff run signoff/acrux_das.toml --record`, commit 38a9f9d plus the views of r19) and on its rebuild from a clean clone (r19c); the scan shift
 through all sixteen chains, the four-state reset check and idle power on the
 same database; the hand-off views (make views) and their comparison with the
 block (make views-compare, every port figure within 5 ps at SS and FF, r19);
@@ -67,16 +70,19 @@ left out, from its own notes: the rule deck ran on 89 of the die's 442
 windows (another --seed draws others); the RTL comparison holds scan_en and
 test_mode at 0 and rests 13 of its 34,981 compare points on random runs;
 the SRAM figures (timing, power, drop) are estimates, since the fakeram
-views are typical only and have no layout. Not done: r19 starts from r18's
-routed database, and the whole flow has not been run from a clean checkout
-with the flow of 38a9f9d. Such a run was started after r19's sign-off: its
-synthesis, floorplan, grid, scan swap, global placement and stitching
-databases equal r18's byte for byte, but its placed database does not, by
-one instance that the placer's mirroring step (optimize_mirroring) flipped
-in r18 and not again (22,581 against 22,580 mirrored). The stages after
-placement therefore diverge from r18's, and `make signoff` from a clean
-checkout gives its own database, which has not been routed or signed off.
-The flow repeats only where that step does.
+views are typical only and have no layout.
+
+From a clean checkout (r19c): in a clone of the repository with an empty
+build folder, make built every stage from synthesis to the views, and the
+commands of the `make signoff` recipe then ran there. The sign-off run
+(with `-j 4` added, as another route ran beside it) ended
+`SIGNOFF PASS acrux_das: 29 passed`, with lock not applicable there because
+the clone's folder had no locked limits beside it (`--only lock` passed once
+they were); xprop, scan shift, idle power (14.60%) and make views-compare
+passed. The five committed views equal the rebuilt ones byte for byte, and
+the record check passed on all 22 figures. The clone was stopped twice
+between stages (once by the end of a session, once to keep two detailed
+routes apart) and make resumed it from the last database each time.
 
 Weaknesses that stay (doc/design_review.rst, I9 to I13): the ECO stage
 takes the tree's non-default rule off the clock nets before its route, so
@@ -84,8 +90,20 @@ the clock nets it reroutes get single spacing; the scan-enable tree's net
 names still collide with instance names at the place stage and are renamed
 in the later stages; the tree stage can still hang a register on a
 middle-level net and give a branch-alignment buffer a long wire, which the
-ECO stage corrects on the extracted wires; the place stage's mirroring step
-does not repeat exactly, so a clean rebuild diverges from r18's database.
+ECO stage corrects on the extracted wires; the mirroring step
+(optimize_mirroring) at the end of the place and tree stages does not repeat
+on the same database (22,578 to 22,581 and 29,617 to 29,621 mirrored cells
+over runs), so a clean rebuild gives a database of its own, which in r19c
+differed in a few cell orientations and in no sign-off figure. A flow
+without that step repeated the place, tree and global-route stages byte for
+byte (r20), but is not the signed-off flow (runs/r20_repeatable_flow.rst).
+`make repeat-check REPEAT_STAGE=3_place` and `=4_cts` therefore fail on
+this flow; the repeats of the detailed route and the ECO stage have not
+been run. r20 also showed two faults of the ECO stage that r19 and r19c did
+not meet: its clock step may size up a trunk buffer for a late port group
+(BUFx12 to BUFx24 on clkbuf_1_1_0_clk_free), which cost 38.9 ps of setup
+there, and its setup repair can stop on GRT-0703 in the incremental global
+route.
 
 ## Releases
 
@@ -113,10 +131,11 @@ The release is built with
 
 which, in a build folder holding r18's routed database, repeat r19 (the
 stage stamps of synthesis to detailed route are equal to this commit's).
-From a clean checkout the same commands run every stage, but the place stage
-does not repeat r18's placement exactly (doc/design_review.rst, I13), so
-they build a database of their own, which has not been routed or signed
-off. No database, GDS or netlist is committed.
+From a clean checkout the same commands, or `make signoff`, run every stage;
+r19c did so from a clone of this flow and passed the whole sign-off with
+views equal byte for byte to the committed ones (doc/design_review.rst,
+I13, for the few cells whose orientation differs). No database, GDS or
+netlist is committed.
 
 ## Tools
 
@@ -153,6 +172,7 @@ Other targets:
 | `make xprop` | the four-state reset check |
 | `make scan-check` | a shift through every scan chain of the final netlist |
 | `make idle-power` | idle against full-load standard-cell power from the workload run |
+| `make repeat-check REPEAT_STAGE=5_1_grt` | one stage run again from the build's own input, its database compared byte for byte (3_place, 4_cts, 5_1_grt, 5_route, 5_eco, 6_final) |
 
 build/ may be a link to a folder outside the checkout; every result is rebuilt
 from committed files.
