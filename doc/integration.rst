@@ -461,6 +461,6 @@ RTL comparison                 scan_en and test_mode held at 0; 13 of 34,981    
                                compare points rest on random runs
 Clean rebuild                  a clean clone of the same flow passed the whole       r19c
                                sign-off with these views equal byte for byte; its
-                               databases differ in a few cell orientations
+                               databases differ from r19's after placement
 Shift-mode timing model        none; the scan ports follow the budget of section 6   r19
 ============================== ===================================================== =====

@@ -85,12 +85,29 @@ The project's own checks in the same clone, as the recipe runs them::
 
 and the recipe ended with status 0.
 
+make signoff at a later commit
+==============================
+
+The same folder was then moved to commit dd2dde0, whose flow, constraints
+and sign-off configuration equal d255966's (it adds make repeat-check and
+documents), with the locked limits now beside it, and plain ``make signoff``
+was run. No stage ran again, since every stage stamp was equal; the recipe
+ran the sign-off and the project's checks::
+
+   SIGNOFF PASS acrux_das: 30 passed; not applicable: frozen, antenna, levels, faults
+   XPROP PASS: 2809 clk and 260 pclk edges checked, no unknown control output
+   SCAN PASS: 16 chains, 200 bits each, 930 shift cycles
+   POWER busy 29.9906 mW, idle 4.3779 mW, ratio 14.60% (limit 15%)
+   IDLE POWER PASS
+
+and make ended with status 0.
+
 Conclusion
 ==========
 
 A clean clone of the flow of r19 built every stage and passed the whole
 sign-off with the committed views and record unchanged. The databases do not
 repeat byte for byte, because two flow steps (optimize_mirroring in the
-place and the tree stages) do not repeat on the same input; the one cell
-they flipped otherwise did not move any figure that the sign-off gives. The
+place and the tree stages) do not repeat on the same input; the cells they
+flipped otherwise did not move any figure that the sign-off gives. The
 cause and the change that removes it are in doc/design_review.rst, I13.

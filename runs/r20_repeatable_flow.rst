@@ -54,9 +54,16 @@ stages built again::
    stage_repeat.sh: PASS, 4_cts.odb equal (135fcb5da360900b7d09b597201ccc01)
    stage_repeat.sh: PASS, 5_1_grt.odb equal (a867fe7e2056f1a27881d3ec7f1300cc)
 
-The detailed route and the ECO stage were not run again, for want of
-memory beside the other runs (a detailed route takes about 28 GB of the
-machine's 47).
+On r19's build (flow of r19, which keeps the step), once the other runs had
+ended::
+
+   stage_repeat.sh: PASS, 5_eco.odb equal (b731eb188fd8d338c9e3abdfe654bd5e)
+   stage_repeat.sh: PASS, 6_final.odb equal (b731eb188fd8d338c9e3abdfe654bd5e)
+
+The ECO stage, with its repairs and its incremental detailed route at eight
+threads, repeats. The final stage writes the ECO's database unchanged (the
+two digests are one), so its check shows only that; its SPEF, DEF and
+netlist were not compared.
 
 What the placement without the step gave
 ========================================

@@ -82,7 +82,11 @@ they were); xprop, scan shift, idle power (14.60%) and make views-compare
 passed. The five committed views equal the rebuilt ones byte for byte, and
 the record check passed on all 22 figures. The clone was stopped twice
 between stages (once by the end of a session, once to keep two detailed
-routes apart) and make resumed it from the last database each time.
+routes apart) and make resumed it from the last database each time. In
+the same folder, moved to commit dd2dde0 (same flow and configuration,
+locked limits beside it), plain `make signoff` rebuilt nothing, since every
+stage stamp was equal, and ended with status 0: `SIGNOFF PASS acrux_das: 30
+passed`, and xprop, scan shift and idle power passed.
 
 Weaknesses that stay (doc/design_review.rst, I9 to I13): the ECO stage
 takes the tree's non-default rule off the clock nets before its route, so
@@ -94,12 +98,15 @@ ECO stage corrects on the extracted wires; the mirroring step
 (optimize_mirroring) at the end of the place and tree stages does not repeat
 on the same database (22,578 to 22,581 and 29,617 to 29,621 mirrored cells
 over runs), so a clean rebuild gives a database of its own, which in r19c
-differed in a few cell orientations and in no sign-off figure. A flow
+differed from r19's (other cell orientations, and the wires that follow)
+but in no sign-off figure. A flow
 without that step repeated the place, tree and global-route stages byte for
 byte (r20), but is not the signed-off flow (runs/r20_repeatable_flow.rst).
 `make repeat-check REPEAT_STAGE=3_place` and `=4_cts` therefore fail on
-this flow; the repeats of the detailed route and the ECO stage have not
-been run. r20 also showed two faults of the ECO stage that r19 and r19c did
+this flow. On r19's build the ECO stage (repairs and incremental detailed
+route at eight threads) repeated byte for byte (`REPEAT_STAGE=5_eco`), and
+so did the final stage, which writes the ECO's database unchanged. The
+whole detailed route has not been repeated. r20 also showed two faults of the ECO stage that r19 and r19c did
 not meet: its clock step may size up a trunk buffer for a late port group
 (BUFx12 to BUFx24 on clkbuf_1_1_0_clk_free), which cost 38.9 ps of setup
 there, and its setup repair can stop on GRT-0703 in the incremental global
@@ -134,7 +141,7 @@ stage stamps of synthesis to detailed route are equal to this commit's).
 From a clean checkout the same commands, or `make signoff`, run every stage;
 r19c did so from a clone of this flow and passed the whole sign-off with
 views equal byte for byte to the committed ones (doc/design_review.rst,
-I13, for the few cells whose orientation differs). No database, GDS or
+I13, for why its databases differ from r19's). No database, GDS or
 netlist is committed.
 
 ## Tools
