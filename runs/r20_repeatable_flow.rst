@@ -59,9 +59,11 @@ ended::
 
    stage_repeat.sh: PASS, 5_eco.odb equal (b731eb188fd8d338c9e3abdfe654bd5e)
    stage_repeat.sh: PASS, 6_final.odb equal (b731eb188fd8d338c9e3abdfe654bd5e)
+   stage_repeat.sh: PASS, 5_route.odb equal (2722305b7f6e6827e69725c78e8bf82a)
 
-The ECO stage, with its repairs and its incremental detailed route at eight
-threads, repeats. The final stage writes the ECO's database unchanged (the
+The detailed route at eight threads (markers 10,915, 1,291, 692 and 16
+over its passes, as in r18) and the ECO stage, with its repairs and its
+incremental detailed route, repeat. The final stage writes the ECO's database unchanged (the
 two digests are one), so its check shows only that; its SPEF, DEF and
 netlist were not compared.
 

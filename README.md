@@ -105,8 +105,8 @@ byte (r20), but is not the signed-off flow (runs/r20_repeatable_flow.rst).
 `make repeat-check REPEAT_STAGE=3_place` and `=4_cts` therefore fail on
 this flow. On r19's build the ECO stage (repairs and incremental detailed
 route at eight threads) repeated byte for byte (`REPEAT_STAGE=5_eco`), and
-so did the final stage, which writes the ECO's database unchanged. The
-whole detailed route has not been repeated. r20 also showed two faults of the ECO stage that r19 and r19c did
+so did the final stage, which writes the ECO's database unchanged, and
+the whole detailed route at eight threads (`REPEAT_STAGE=5_route`). r20 also showed two faults of the ECO stage that r19 and r19c did
 not meet: its clock step may size up a trunk buffer for a late port group
 (BUFx12 to BUFx24 on clkbuf_1_1_0_clk_free), which cost 38.9 ps of setup
 there, and its setup repair can stop on GRT-0703 in the incremental global
