@@ -62,7 +62,7 @@ ended::
    stage_repeat.sh: PASS, 5_route.odb equal (2722305b7f6e6827e69725c78e8bf82a)
 
 The detailed route at eight threads (markers 10,915, 1,291, 692 and 16
-over its passes, as in r18) and the ECO stage, with its repairs and its
+over its passes, the same counts as r19c's route) and the ECO stage, with its repairs and its
 incremental detailed route, repeat. The final stage writes the ECO's database unchanged (the
 two digests are one), so its check shows only that; its SPEF, DEF and
 netlist were not compared.
