@@ -7,7 +7,7 @@ PYTHON       ?= python3
 SIGNOFF_CFG  := signoff/acrux_das.toml
 FLOW_THREADS ?= 4
 
-.PHONY: all ci test-model xprop signoff-function signoff-early signoff
+.PHONY: all ci test-model xprop signoff-function signoff-early signoff check-tools
 
 all: place
 
@@ -28,6 +28,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+check-tools:
+	bash scripts/check_tools.sh
+
 test-model:
 	$(PYTHON) model/test_model.py
 
@@ -44,8 +47,12 @@ signoff-early:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# The command and the project's own scripts all run; any failure fails the target
-signoff: final views
+# Every tool is checked before the first stage, then the stages and views
+# are built; the command and the project's own scripts all run, and any
+# failure fails the target
+signoff:
+	bash scripts/check_tools.sh
+	$(MAKE) --no-print-directory final views
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \

@@ -311,3 +311,89 @@ the implementation runs (runs/runs.rst).
        and its ECO stopped on GRT-0703 after sizing a trunk buffer, so it
        was not taken; the flow keeps the steps (runs/r20_repeatable_flow.rst).
      - r19c, r20
+
+=============================================
+3 Findings on Release 1.1 (Release 1.2 Work)
+=============================================
+
+Release 1.1 (run r19) was read against its records and rebuilt from a clean
+checkout. The findings below give the case, its severity, the fix or the
+reason for none, and the run that covers it. An item marked open has no fix
+in the flow yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 35 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - A clean clone of d293739, built by ``make signoff`` with an empty build
+       folder and an empty HOME, stopped after about five and a half hours at
+       the final stage's layout picture (``xvfb-run``: command not found).
+       Resumed once xvfb was installed, it ended ``SIGNOFF FAIL``, failed
+       ``rebuilt``: the four Liberty models built from the rebuild differ
+       from the committed ones by 1,199 to 1,315 entries each. Its hold at
+       FF was +3.5 ps, against r19's +4.8 ps.
+     - high
+     - ``make signoff`` now runs scripts/check_tools.sh before its first
+       stage, which names every missing tool and stops. Seen to fail with a
+       PATH that lacks yosys, openroad and signoff. The databases' divergence
+       is I13 and P7, open.
+     - check-tools; open for the rebuild
+   * - P1
+     - clk reaches its registers 468.8 ps after the pin at SS, half the period.
+       Every gated group is delayed to the latest group's mean by a chain
+       ahead of its gate's clock pin; the chains ahead of root gates and on
+       the free clock toggle whenever clk runs. The 5% derate on the
+       unshared latency costs setup and hold between groups.
+     - high
+     - Open.
+     - open
+   * - P2
+     - Leakage is 0.993 mW of the 4.378 mW of idle standard-cell power (r19),
+       and no step recovers it on paths with slack.
+     - medium
+     - Open.
+     - open
+   * - P3
+     - Idle leaves the descriptor input, control state, registers, output
+       stage and APB bridge on the running clock.
+     - medium
+     - Open; decided by the idle power table of item 2 (runs/).
+     - open
+   * - P4
+     - The ECO stage's clock step sized up a trunk buffer shared by other
+       groups (clkbuf_1_1_0_clk_free, BUFx12 to BUFx24, r20) for one late port
+       group, which cost 38.9 ps of setup.
+     - high
+     - Open.
+     - open
+   * - P5
+     - The ECO's setup repair stopped on GRT-0703 in the incremental global
+       route (r20).
+     - high
+     - Open.
+     - open
+   * - P6
+     - The ECO stage takes the tree's double-spacing rule off 405 clock nets
+       before its route (I9), because the rule was given to nets whose pin
+       connections sit beside the M1 and M2 rails.
+     - medium
+     - Open.
+     - open
+   * - P7
+     - The tree's branch latencies depend on cell mirroring, which does not
+       repeat (r20: without optimize_mirroring a lane-0 branch came 151 ps
+       late), so a clean checkout builds other views (C1).
+     - high
+     - Open.
+     - open
+   * - P8
+     - The rule deck ran on 89 of the die's 442 windows in one run.
+     - low
+     - Open: further seeds at the release, each with its own output folder.
+     - open

@@ -10,7 +10,13 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 
 ![Routed layout](runs/route.png)
 
-**Status: SIGNOFF PASS** on r19 (flow of commit 38a9f9d): 29 checks passed, five not applicable (frozen, antenna, levels, faults, record), nothing in signoff/pending. The same flow rebuilt from a clean clone with `make signoff` (r19c) passed again with every figure and view equal. **Release 1.1.**
+**Status: release 1.1 is signed off on two databases only: r19's and r19c's.** On r19 (flow of commit 38a9f9d) the sign-off ended SIGNOFF PASS with 29 checks passed, five not applicable (frozen, antenna, levels, faults, record), and nothing in signoff/pending. A rebuild of the same flow from a clean clone (r19c) passed again, with every figure and view equal. **A clean rebuild of release 1.1 can fail, and `make signoff` from a clean checkout does not pass in general.** The place and tree stages end with a mirroring step that does not repeat, so every rebuild makes a database of its own (doc/design_review.rst, I13). A clean clone of d293739 was built with `make signoff`, an empty build folder and an empty HOME. It ended `SIGNOFF FAIL acrux_das (not signed off): 29 passed; failed: rebuilt`:
+- All four committed Liberty models differ from the ones built from that rebuild, by 1,199 to 1,315 entries each, for example `acrux_das/apb_pwrite/timing/rise_constraint/values` (16.84138 against 17.37138) in views/acrux_das_ff.lib. The LEF matched.
+- The other figures of that rebuild: setup +7.5 ps at SS; hold +3.5 ps at FF (below r19's +4.8); port-register skew 34.2, 35.2 and 44.4 ps at SS, TT and FF; clock-pin slew 58.7 ps at TT; idle power 14.61%.
+- Its place stage mirrored 22,581 cells, and its tree stage 29,618. Its ECO made 31 slew buffers and 159 rerouted nets, against r19's 32 and 160, and sized the trunk buffer clkbuf_1_1_0_clk_free from BUFx12 to BUFx12f. Its port-skew step left one port register 46.3 ps late at FF, against a window of 46.9 ps.
+- Its first attempt stopped after about five and a half hours: `xvfb-run` was not installed and nothing checked for it. `make signoff` now checks every tool it calls before the first stage (scripts/check_tools.sh).
+
+Release 1.2 is the work in progress: a flow that repeats, and idle and clock power recovery (section "Release 1.2 work" below).
 
 The run of record is r19 (runs/r19_eco_closure.rst): r18's routed database
 (synthesis to detailed route with the flow of commit c98810d, whose stage
@@ -138,18 +144,34 @@ The release is built with
 
 which, in a build folder holding r18's routed database, repeat r19 (the
 stage stamps of synthesis to detailed route are equal to this commit's).
-From a clean checkout the same commands, or `make signoff`, run every stage;
+From a clean checkout the same commands, or `make signoff`, run every stage.
 r19c did so from a clone of this flow and passed the whole sign-off with
-views equal byte for byte to the committed ones (doc/design_review.rst,
-I13, for why its databases differ from r19's). No database, GDS or
-netlist is committed.
+views equal byte for byte to the committed ones. That result does not hold in
+general: the place and tree stages do not repeat (doc/design_review.rst,
+I13), and another clean clone of d293739 built a database whose Liberty
+models differ from the committed ones, so its sign-off failed `rebuilt`
+(Status above). Release 1.1 is signed off only on r19's and r19c's
+databases. No database, GDS or netlist is committed.
+
+## Release 1.2 work
+
+Open, in doc/design_review.rst as item C1 and P1 to P8: a flow whose every
+stage repeats byte for byte, so that the committed views are what a clean
+checkout builds; a clock tree with at most 350 ps of insertion delay at SS
+and at most a third of r19's alignment cells; leakage recovery by threshold
+flavour; gating of what idle leaves clocked; the ECO's clock step and setup
+repair; the clock nets' spacing rule through the ECO; and the rule deck over
+more windows. Idle standard-cell power is to fall to at most 12% of full
+load.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD and
-OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3,
+OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3, xvfb-run,
 the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, and
-rumur for the protocol models. Debian's xvfb makes the layout pictures.
+rumur for the protocol models. Debian's xvfb gives xvfb-run, which the layout
+pictures need. `make check-tools` (scripts/check_tools.sh) names any tool that
+is missing; `make signoff` runs it before its first stage.
 Detailed routing runs at eight threads and takes about 28 GB of memory.
 
 ## Use
@@ -173,7 +195,8 @@ Other targets:
 | `make views` | hand-off views in build/flow/views: GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC |
 | `make views-compare` | the views' port timing against the block's on its extracted wires |
 | `make power-report` | idle and full-load power at SS from the workload run, cells and SRAMs apart |
-| `make signoff` | every stage to GDS and the views, then the whole sign-off and the project's own checks |
+| `make signoff` | the tool check, every stage to GDS and the views, then the whole sign-off and the project's own checks |
+| `make check-tools` | names every tool that `make signoff` calls and that is missing |
 | `make bench-lanes` | the testbench at LANES = 4 and 8 |
 | `make model` | the Murphi models of the scheduler (outside CI) |
 | `make xprop` | the four-state reset check |
