@@ -93,38 +93,12 @@ puts "[llength $root_gates] root gates and [llength $enable_cells] enable cells 
 # Synthesis clock gates
 # ------------------------------------------------------------------------------
 
-# Each gate from synthesis goes to the centroid of its registers, so that
-# its branch is one local tree. The SRAM wrapper gates stay where placed.
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $root_gates} {
-    continue
-  }
-  if {[string match *u_clk_gate* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} {
-      lassign [[$term getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr count
-    }
-  }
-  if {$count} {
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $inst setPlacementStatus PLACED
-    incr moved
-  }
-}
-puts "$moved synthesis clock gates placed at their registers"
+# A gate whose registers spread beyond one cluster is copied for each
+# cluster of at most 24 registers within 40 um (half perimeter), and every
+# copy stands at its cluster's centre (scripts/clock_gate_split.tcl). The
+# SRAM wrapper gates stay where placed.
+source [file dirname [info script]]/../scripts/clock_gate_split.tcl
+split_clock_gates $root_gates 24 40.0 ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Clock trunk
@@ -161,20 +135,24 @@ foreach term $sinks {
 place_row [list $trunk_buffer $free_buffer] $pin_x [expr {[$core yMax] - $row_height}]
 puts "clock trunk: [llength $root_gates] root gates on clk_trunk, [expr {[llength $sinks] - [llength $root_gates]}] sinks on clk_free"
 
-# Root gates to ICGx5 L and the others to ICGx2 L. An ICGx1 root gate
-# alone took 136 ps with its branch as load.
+# Root gates to ICGx5 L and the SRAM wrapper gates to ICGx4 L. An ICGx1
+# root gate alone took 136 ps with its branch as load, and an ICGx2
+# wrapper gate 86 ps to its SRAM's clock pin.
 foreach gate $root_gates {
   $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
 }
 set swapped 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
     incr swapped
   }
 }
-puts "root gates to ICGx5_ASAP7_75t_L, $swapped clock gates to ICGx2_ASAP7_75t_L"
+puts "root gates to ICGx5_ASAP7_75t_L, $swapped clock gates to ICGx4_ASAP7_75t_L"
 
+# The enables of the gate copies reach across their gate's old spread
+estimate_parasitics -placement
+repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
@@ -182,16 +160,13 @@ detailed_placement
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# One tree for each of clk_free, pclk and every gate output. Given nets, the
-# builder balances no latency between them, which the alignment below does.
+# One tree for each of clk_free, pclk and the root gates' outputs, whose
+# sinks are the registers and the gate copies. Given nets, the builder
+# balances no latency between them, which the alignment below does. A gate
+# copy drives its cluster directly.
 set clock_nets {clk_free pclk}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      lappend clock_nets [$net getName]
-    }
-  }
+foreach gate $root_gates {
+  lappend clock_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 clock_tree_synthesis \
@@ -199,7 +174,71 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets \
+  -apply_ndr none \
   -clk_nets [join $clock_nets " "]
+
+# The tree builder's own rule doubled the spacing on every layer, and the
+# detailed router counted the pin connections of those nets beside the M1
+# and M2 rails against it (review finding I9). Double spacing is given
+# here on M4 to M7 only, where clock wires run, and only to the trunk and
+# the tree's upper nets, whose loads are all clock buffers or gates. Leaf
+# nets keep the default rule.
+create_ndr -name clock_upper -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set upper_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set upper 1
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set load [$term getInst]
+    if {!([string match BUF* [[$load getMaster] getName]] || $load in $root_gates)} {
+      set upper 0
+      break
+    }
+  }
+  if {$upper && $loads} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_upper]
+    incr upper_nets
+  }
+}
+puts "clock_upper rule on $upper_nets trunk and upper tree nets"
+
+# The free tree's root buffer stood beside clk_free_buf, one stage for
+# nothing: clk_free_buf drives the first level itself
+set root_buffer [$block findInst clkbuf_0_clk_free]
+set root_net [[$root_buffer findITerm Y] getNet]
+set loads {}
+foreach term [$root_net getITerms] {
+  if {![$term isOutputSignal]} {
+    lappend loads $term
+  }
+}
+foreach term $loads {
+  $term disconnect
+  $term connect $free_net
+}
+odb::dbInst_destroy $root_buffer
+odb::dbNet_destroy $root_net
+
+# Lane registers spread over the whole die, so the lane trees are the
+# deepest and their groups the latest (367.9 ps at SS against 224 to 340
+# for the rest, runs r21). Their buffers take the SLVT flavour, which
+# lowers the target that every other group is aligned to.
+set fast 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf_*g_lane* [$inst getName]] && [regsub {_L$} $master {_SL} faster]} {
+    $inst swapMaster [$db findMaster $faster]
+    incr fast
+  }
+}
+puts "lane trees: $fast buffers to SLVT"
 
 # Buffers that legalization left across an SRAM from their sinks
 source [file dirname [info script]]/../scripts/clock_relocate.tcl
@@ -220,7 +259,8 @@ write_clock_report $out/4_cts.tree.clock.rpt 4_cts_tree
 # first pass places HB4xp67 only where a group is over 250 ps short, and
 # one stage each, because two in series came to 452 ps instead of 180.
 # BUFx2 R passes (about 22 ps a stage in place) close the rest, with the
-# stage estimate lowered as the groups come closer.
+# stage estimate lowered as the groups come closer. Stages that a whole
+# subtree needs go ahead of its root once (scripts/clock_balance.tcl).
 source [file dirname [info script]]/../scripts/clock_balance.tcl
 set target [clock_group_summary "before alignment"]
 set pass 0
@@ -228,7 +268,6 @@ foreach {cell stage_ps} {
   HB4xp67_ASAP7_75t_R 250
   BUFx2_ASAP7_75t_R   34
   BUFx2_ASAP7_75t_R   30
-  BUFx2_ASAP7_75t_R   28
 } {
   incr pass
   clock_balance_pass $target $cell $stage_ps p$pass
@@ -282,7 +321,6 @@ if {[catch {detailed_placement} message]} {
   set_placement_padding -global -left 0 -right 0
   detailed_placement
 }
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -190,21 +190,10 @@ global_route -end_incremental
 set_thread_count $::env(FLOW_ROUTE_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The tree's root nets carry the tree builder's non-default rule (double
-# spacing). Read back from the database, their routed pin connections sit
-# at single spacing from the VDD and VSS rails on M1 and M2, which the
-# detailed router then counts against the rule: 1,014 of its 1,019 markers
-# after two passes over r18's ECO were such pairs. The router rips those
-# nets up without end and stops on a pin without access point (DRT-1231).
-# Their wires are drawn already, so the rule is taken off before the route.
-set without_rule 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr without_rule
-  }
-}
-puts "eco: non-default rule taken off $without_rule clock nets before the route"
+# The trunk and upper tree nets keep their double spacing on M4 to M7
+# (flow/cts.tcl). The tree builder's own rule, on every layer, had to be
+# taken off here before r21, because the router counted its pin
+# connections beside the M1 and M2 rails against it (review finding I9).
 # The router can stop with DRT-1231 on a pin that has no access point, on a
 # net that the ECO did not touch. That net loses its wires too and the route
 # is run again, at most five times. Returns the router's last marker count.

@@ -44,7 +44,6 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Buffers from repair take their supplies by the rules that the grid stored

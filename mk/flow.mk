@@ -208,7 +208,7 @@ $(FLOW_OUT)/3_place.png: $(FLOW_OUT)/image.stamp
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/3_place.odb $(FLOW_LIB_DIR)/done FORCE
 	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_REPAIR_PASSES) $(FLOW_HOLD_MARGIN_PS)" \
 	  $(FLOW_OUT)/3_place.odb $(LATE_TCL) flow/cts.tcl scripts/clock_report.tcl scripts/clock_balance.tcl \
-	  scripts/port_skew.tcl scripts/clock_relocate.tcl \
+	  scripts/port_skew.tcl scripts/clock_relocate.tcl scripts/clock_gate_split.tcl \
 	  $(SDC_FILES)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.stamp

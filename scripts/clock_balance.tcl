@@ -112,21 +112,107 @@ proc insert_chain {pin cell count tag location} {
   }
 }
 
+# Cell that drives a clock pin's net, and the pin of that cell on the
+# clock path: A of a buffer, CLK of a gate
+proc clock_parent {inst} {
+  foreach name {A CLK} {
+    set term [$inst findITerm $name]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      set driver [[$term getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        return [list $term NULL]
+      }
+      return [list $term [$driver getInst]]
+    }
+  }
+  return [list NULL NULL]
+}
+
+# Tree cells from a group's gate or leaf buffer up to the pin
+proc group_path {key} {
+  set block [ord::get_db_block]
+  if {[string match gate:* $key]} {
+    set inst [$block findInst [string range $key 5 end]]
+  } else {
+    set inst [[[$block findNet [string range $key 4 end]] getFirstOutput] getInst]
+  }
+  set path {}
+  for {set depth 0} {$inst ne "NULL" && $depth < 40} {incr depth} {
+    lappend path [$inst getName]
+    set inst [lindex [clock_parent $inst] 1]
+  }
+  return $path
+}
+
 # One pass: every group short of the target by a whole stage or more gets
-# that many stages of cell, placed at the gate or at its registers' centroid
+# that many stages of cell. Stages that all groups below a tree cell need
+# go ahead of that cell once, so a chain serves a whole subtree: the free
+# clock's registers take one chain at the root of their tree, not one at
+# each leaf net. What a group needs beyond its subtree's share goes ahead
+# of its gate, or ahead of its registers behind a BUFx4 on a leaf net.
 proc clock_balance_pass {target_ps cell stage_ps tag} {
   global clock_balance_count
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set before $clock_balance_count
-  set index 0
-  dict for {key entries} [clock_groups ss] {
+
+  # Stages each group needs, and its path of tree cells up to the pin
+  set groups [clock_groups ss]
+  set needs {}
+  dict for {key entries} $groups {
     set count [expr {int(floor(($target_ps - [group_mean $entries]) / $stage_ps))}]
     if {$count <= 0} {
       continue
     }
-    incr index
+    dict set needs $key $count
+  }
 
+  # Each tree cell takes the fewest stages that any group below it needs,
+  # counting groups that need none
+  set shared {}
+  set paths {}
+  dict for {key entries} $groups {
+    set count [expr {[dict exists $needs $key] ? [dict get $needs $key] : 0}]
+    set path [group_path $key]
+    dict set paths $key $path
+    foreach name $path {
+      if {![dict exists $shared $name] || [dict get $shared $name] > $count} {
+        dict set shared $name $count
+      }
+    }
+  }
+
+  # Stages ahead of each tree cell beyond those ahead of its parent, from
+  # the pin down, sorted by name so that runs repeat
+  set chains {}
+  foreach name [lsort [dict keys $shared]] {
+    set inst [$block findInst $name]
+    lassign [clock_parent $inst] term parent
+    set above 0
+    if {$parent ne "NULL" && [dict exists $shared [$parent getName]]} {
+      set above [dict get $shared [$parent getName]]
+    }
+    set count [expr {[dict get $shared $name] - $above}]
+    if {$count > 0 && $term ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend chains [list "$name/[[$term getMTerm] getName]" $count [list [expr {$x / $dbu}] [expr {$y / $dbu}]]]
+    }
+  }
+  set index 0
+  foreach chain $chains {
+    incr index
+    lassign $chain pin count location
+    insert_chain $pin $cell $count ${tag}_$index $location
+  }
+
+  # The rest of each group's need
+  dict for {key count} $needs {
+    set path [dict get $paths $key]
+    set count [expr {$count - [dict get $shared [lindex $path 0]]}]
+    if {$count <= 0} {
+      continue
+    }
+    incr index
     if {[string match gate:* $key]} {
       set gate [string range $key 5 end]
       lassign [[$block findInst $gate] getLocation] x y
@@ -137,7 +223,7 @@ proc clock_balance_pass {target_ps cell stage_ps tag} {
     set pins {}
     set sum_x 0.0
     set sum_y 0.0
-    foreach entry $entries {
+    foreach entry [dict get $groups $key] {
       set pin [lindex $entry 0]
       lappend pins $pin
       lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y

@@ -19,7 +19,10 @@
 #   weakest driver on such a register's clock path, where its output slew
 #   at SS is over slew_ps, is sized up one size at a time until the register
 #   lies inside the window, and a size is kept only where no more port
-#   registers end outside the window.
+#   registers end outside the window and setup slack is not lost.
+#   Only a buffer whose registers all lie in the late register's group is
+#   a candidate: in r20 a shared trunk buffer (clkbuf_1_1_0_clk_free) was
+#   sized for one group and cost 38.9 ps of setup elsewhere.
 
 set clock_eco_count 0
 
@@ -145,6 +148,45 @@ proc stronger_buffers {master} {
   return $result
 }
 
+# Group of a register as the branch alignment keys it: its clock gate,
+# or its leaf net where the free clock or a root gate drives it
+proc register_group {inst} {
+  set branch [clock_branch $inst]
+  set root 0
+  if {$branch ne "?" && $branch ne "free"} {
+    set root [string match u_clkctl.* $branch]
+  }
+  if {$branch eq "?" || $branch eq "free" || $root} {
+    return "net:[[[$inst findITerm CLK] getNet] getName]"
+  }
+  return "gate:$branch"
+}
+
+# True when every register below a buffer, through buffers only, is in
+# group; a gate or a macro below it belongs to another group
+proc buffer_serves_group {buffer group} {
+  set nets [list [[$buffer findITerm Y] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} {
+        return 0
+      }
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[register_group $inst] ne $group} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc speed_late_port_groups {window_ps slew_ps} {
   global clock_eco_count
   set tried {}
@@ -165,9 +207,13 @@ proc speed_late_port_groups {window_ps slew_ps} {
     }
     # The weakest driver on the path: the buffer with the slowest output
     set inst [sta::sta_to_db_inst [$pin instance]]
+    set group [register_group $inst]
     set weakest ""
     set worst 0.0
     foreach buffer [clock_path_buffers $inst] {
+      if {![buffer_serves_group $buffer $group]} {
+        continue
+      }
       set slew [expr {[get_property [get_pins [$buffer getName]/Y] slew_max] * 1.0}]
       if {$slew > $worst} {
         set worst $slew
@@ -179,19 +225,20 @@ proc speed_late_port_groups {window_ps slew_ps} {
       continue
     }
     if {$weakest eq "" || $worst <= $slew_ps} {
-      puts [format "clock eco: %s late (%s), no clock buffer on its path over %.0f ps, left as it is" \
+      puts [format "clock eco: %s late (%s), no clock buffer of its own group on its path over %.0f ps, left as it is" \
         $name [join [lmap {c o} $offsets {format "%s %+.1f" $c $o}] ", "] $slew_ps]
       continue
     }
     lappend tried [$weakest getName]
     set original [[$weakest getMaster] getName]
     set before [llength [dict keys [port_skew_outliers $window_ps]]]
+    set setup_before [sta::worst_slack -max]
     set kept $original
     foreach master [stronger_buffers $original] {
       replace_cell [get_cells [$weakest getName]] $master
       set now [port_skew_outliers $window_ps]
       set count [llength [dict keys $now]]
-      if {$count > $before} {
+      if {$count > $before || [sta::worst_slack -max] < $setup_before} {
         break
       }
       set kept $master
