@@ -187,6 +187,27 @@ proc buffer_serves_group {buffer group} {
   return 1
 }
 
+# Faster gates for a gate copy that drives its registers directly: larger
+# sizes of its flavour, then the SLVT flavour
+proc stronger_gates {master} {
+  if {![regexp {^ICGx([2-5])_ASAP7_75t_(L|SL)$} $master -> size flavour]} {
+    return {}
+  }
+  set result {}
+  if {$flavour eq "L"} {
+    for {set bigger [expr {$size + 1}]} {$bigger <= 5} {incr bigger} {
+      lappend result ICGx${bigger}_ASAP7_75t_L
+    }
+    set size [expr {max($size, 4) - 1}]
+  }
+  for {set bigger [expr {$size + 1}]} {$bigger <= 5} {incr bigger} {
+    if {$bigger >= 4} {
+      lappend result ICGx${bigger}_ASAP7_75t_SL
+    }
+  }
+  return $result
+}
+
 proc speed_late_port_groups {window_ps slew_ps} {
   global clock_eco_count
   set tried {}
@@ -224,17 +245,30 @@ proc speed_late_port_groups {window_ps slew_ps} {
       puts "clock eco: $name late, behind [$weakest getName], which is sized above"
       continue
     }
+    # A split gate copy drives its group alone, so it is the candidate
+    # where no buffer of the group is slow
+    set sizes {}
     if {$weakest eq "" || $worst <= $slew_ps} {
-      puts [format "clock eco: %s late (%s), no clock buffer of its own group on its path over %.0f ps, left as it is" \
-        $name [join [lmap {c o} $offsets {format "%s %+.1f" $c $o}] ", "] $slew_ps]
-      continue
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [string match gate:* $group]
+          && [[$driver getInst] getName] eq [string range $group 5 end]} {
+        set weakest [$driver getInst]
+        set sizes [stronger_gates [[$weakest getMaster] getName]]
+      }
+      if {![llength $sizes] || [$weakest getName] in $tried} {
+        puts [format "clock eco: %s late (%s), no clock buffer of its own group on its path over %.0f ps and no faster gate, left as it is" \
+          $name [join [lmap {c o} $offsets {format "%s %+.1f" $c $o}] ", "] $slew_ps]
+        continue
+      }
+    } else {
+      set sizes [stronger_buffers [[$weakest getMaster] getName]]
     }
     lappend tried [$weakest getName]
     set original [[$weakest getMaster] getName]
     set before [llength [dict keys [port_skew_outliers $window_ps]]]
     set setup_before [sta::worst_slack -max]
     set kept $original
-    foreach master [stronger_buffers $original] {
+    foreach master $sizes {
       replace_cell [get_cells [$weakest getName]] $master
       set now [port_skew_outliers $window_ps]
       set count [llength [dict keys $now]]
