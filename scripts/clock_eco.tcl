@@ -177,10 +177,12 @@ proc buffer_serves_group {buffer group} {
       if {[$master isBlock] || [string match ICG* [$master getName]]} {
         return 0
       }
-      if {[string match BUF* [$master getName]]} {
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {[register_group $inst] ne $group} {
+          return 0
+        }
+      } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[register_group $inst] ne $group} {
-        return 0
       }
     }
   }
@@ -254,6 +256,7 @@ proc speed_late_port_groups {window_ps slew_ps} {
           && [[$driver getInst] getName] eq [string range $group 5 end]} {
         set weakest [$driver getInst]
         set sizes [stronger_gates [[$weakest getMaster] getName]]
+        set worst [expr {[get_property [get_pins [$weakest getName]/GCLK] slew_max] * 1.0}]
       }
       if {![llength $sizes] || [$weakest getName] in $tried} {
         puts [format "clock eco: %s late (%s), no clock buffer of its own group on its path over %.0f ps and no faster gate, left as it is" \
