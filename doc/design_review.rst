@@ -351,8 +351,15 @@ in the flow yet.
        the free clock toggle whenever clk runs. The 5% derate on the
        unshared latency costs setup and hold between groups.
      - high
-     - Open.
-     - open
+     - Synthesis clock gates are split by register cluster (24 registers
+       within 40 um), and every copy is a sink of its root tree, so the
+       distance is covered once. Trees are built on the root nets only, the
+       free tree's root buffer is removed, the lane trees' buffers take the
+       SLVT flavour, and alignment stages that a whole subtree needs go
+       ahead of its root once. The latest group before alignment came from
+       483.2 to 367.9 ps and the mean insertion at SS from 472.1 to 349.5
+       ps at the tree stage; 513 alignment cells against r21's 1,870.
+     - r21, r22
    * - P2
      - Leakage is 0.993 mW of the 4.378 mW of idle standard-cell power (r19),
        and no step recovers it on paths with slack.
@@ -370,8 +377,13 @@ in the flow yet.
        groups (clkbuf_1_1_0_clk_free, BUFx12 to BUFx24, r20) for one late port
        group, which cost 38.9 ps of setup.
      - high
-     - Open.
-     - open
+     - A buffer is a candidate only when every register below it, through
+       buffers, is in the late register's group; a gate or macro below it
+       excludes it. A size is kept only where worst setup slack does not
+       fall. A register behind a split gate copy may have that copy sized
+       up or set to SLVT, since the copy drives its group alone. Tried on
+       r22's tree database with a 20 ps window (five copies sized).
+     - r22
    * - P5
      - The ECO's setup repair stopped on GRT-0703 in the incremental global
        route (r20).
@@ -383,15 +395,21 @@ in the flow yet.
        before its route (I9), because the rule was given to nets whose pin
        connections sit beside the M1 and M2 rails.
      - medium
-     - Open.
-     - open
+     - The tree builder gives no rule (-apply_ndr none). The tree stage
+       gives its own rule, double spacing on M4 to M7 only, to the trunk and
+       the upper tree nets, whose loads are all clock buffers or root gates
+       (58 nets in r22); leaf nets keep the default rule. The ECO stage
+       keeps the rule through its route.
+     - r22
    * - P7
      - The tree's branch latencies depend on cell mirroring, which does not
        repeat (r20: without optimize_mirroring a lane-0 branch came 151 ps
        late), so a clean checkout builds other views (C1).
      - high
-     - Open.
-     - open
+     - optimize_mirroring is left out of the place and tree stages. The
+       split-gate tree of P1 was built on the placement without it, and its
+       latest group is a lane copy at 367.9 ps, no branch out of line.
+     - r22, repeat-check
    * - P8
      - The rule deck ran on 89 of the die's 442 windows in one run.
      - low

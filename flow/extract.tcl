@@ -1,5 +1,5 @@
 # ==============================================================================
-# extract.tcl    Parasitics of the routed wires, for the ECO stage
+# extract.tcl    Parasitics of the routed wires, for the ECO and leakage
 # ==============================================================================
 
 # Extraction drops the router's patches from the database in memory, so it
@@ -7,7 +7,11 @@
 source [file dirname [info script]]/common.tcl
 set out $::env(FLOW_OUT)
 
-read_db $out/5_route.odb
+set source 5_route
+if {[info exists ::env(FLOW_EXTRACT_SOURCE)]} {
+  set source $::env(FLOW_EXTRACT_SOURCE)
+}
+read_db $out/$source.odb
 
 # The SPEF names nets as the ECO stage will, apart from instances
 source [file dirname [info script]]/../scripts/net_names.tcl
@@ -15,4 +19,4 @@ puts "extract: [rename_nets_apart_from_instances] nets renamed apart from instan
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_route.spef
+write_spef $out/$source.spef

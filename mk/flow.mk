@@ -44,10 +44,14 @@ FLOW_HOLD_MARGIN_PS ?= 10
 FLOW_GRT_HOLD_MARGIN_PS ?= 15
 FLOW_ECO_HOLD_MARGIN_PS ?= 5
 
-# Database that the final stage takes: the ECO stage's repair on the
-# extracted wires, or 5_route for the database as the detailed router left
-# it, which runs r13 and r15 used
-FLOW_FINAL_SOURCE ?= 5_eco
+# Database that the final stage takes: the leakage step after the ECO
+# stage, 5_eco for the ECO stage's repair on the extracted wires, or
+# 5_route for the database as the detailed router left it (r13, r15)
+FLOW_FINAL_SOURCE ?= 5_leak
+
+# Slack that the leakage step keeps, in ps
+FLOW_LEAK_SETUP_MARGIN_PS ?= 6
+FLOW_LEAK_HOLD_MARGIN_PS  ?= 5
 
 # Global route capacity reduction on M2 to M7
 FLOW_GRT_ADJUSTMENT ?= 0.25
@@ -57,6 +61,7 @@ export FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_ASPECT FLOW_DIE_MARGIN FLOW_MACRO_HA
 export FLOW_CORE_WIDTH FLOW_CORE_HEIGHT
 export FLOW_PLACE_DENSITY FLOW_REPAIR_PASSES FLOW_HOLD_MARGIN_PS FLOW_GRT_HOLD_MARGIN_PS
 export FLOW_GRT_ADJUSTMENT FLOW_ROUTE_THREADS FLOW_ECO_HOLD_MARGIN_PS FLOW_FINAL_SOURCE
+export FLOW_LEAK_SETUP_MARGIN_PS FLOW_LEAK_HOLD_MARGIN_PS
 
 OPENROAD        := openroad -no_init -exit -threads $(FLOW_THREADS)
 OPENROAD_ROUTE  := openroad -no_init -exit -threads $(FLOW_ROUTE_THREADS)
@@ -77,7 +82,7 @@ define timed
 	echo "$(1) $$(( $$($(CLOCK)) - start )) s" >> $(FLOW_OUT)/run_times.txt
 endef
 
-.PHONY: synth floorplan pdn scan stitch place cts grt route eco final scan-check repeat-check
+.PHONY: synth floorplan pdn scan stitch place cts grt route eco leak final scan-check repeat-check
 .PHONY: ci-flow check-floorplan FORCE
 FORCE:
 
@@ -91,6 +96,7 @@ cts:       $(FLOW_OUT)/4_cts.odb
 grt:       $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_1_grt.png
 route:     $(FLOW_OUT)/5_route.odb
 eco:       $(FLOW_OUT)/5_eco.odb
+leak:      $(FLOW_OUT)/5_leak.odb
 final:     $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.png \
            $(FLOW_OUT)/6_final.scan.tsv $(FLOW_OUT)/5_1_grt.png
 
@@ -250,6 +256,22 @@ $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/5_route.spef FORCE
 $(FLOW_OUT)/5_eco.odb: $(FLOW_OUT)/eco.stamp
 	$(call timed,5_eco,$(OPENROAD_ROUTE) flow/eco.tcl)
 
+# Threshold flavours swapped for leakage on the ECO's routed database,
+# timed on its own extraction
+$(FLOW_OUT)/extract_eco.stamp: $(FLOW_OUT)/5_eco.odb FORCE
+	@$(STAMP) $@ "" $(FLOW_OUT)/5_eco.odb $(FLOW_TCL) flow/extract.tcl scripts/net_names.tcl
+
+$(FLOW_OUT)/5_eco.spef: $(FLOW_OUT)/extract_eco.stamp
+	$(call timed,5_extract_eco,FLOW_EXTRACT_SOURCE=5_eco $(OPENROAD) flow/extract.tcl)
+
+$(FLOW_OUT)/leak.stamp: $(FLOW_OUT)/5_eco.spef FORCE
+	@$(STAMP) $@ "$(FLOW_THREADS) $(FLOW_LEAK_SETUP_MARGIN_PS) $(FLOW_LEAK_HOLD_MARGIN_PS)" \
+	  $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco.spef $(LATE_TCL) flow/leakage.tcl \
+	  scripts/leakage_recovery.tcl scripts/net_names.tcl $(SDC_FILES)
+
+$(FLOW_OUT)/5_leak.odb: $(FLOW_OUT)/leak.stamp
+	$(call timed,5_leak,$(OPENROAD) flow/leakage.tcl)
+
 # ------------------------------------------------------------------------------
 # 6. Final database, GDS and scan chains
 # ------------------------------------------------------------------------------
@@ -295,7 +317,7 @@ $(FLOW_OUT)/6_final.png: $(FLOW_OUT)/6_final.odb flow/image.tcl
 	$(call picture,$(FLOW_OUT)/6_final.odb,$@,routing)
 
 # One stage run again from the build's own input and its database compared
-# with the build's byte for byte (3_place, 4_cts, 5_1_grt, 5_route, 5_eco or
+# with the build's byte for byte (3_place, 4_cts, 5_1_grt, 5_route, 5_eco, 5_leak or
 # 6_final), which shows that a rebuild from a clean checkout repeats it
 REPEAT_STAGE ?= 3_place
 

@@ -41,6 +41,10 @@ r19  38a9f9d   sign-off       +4.8     0.0       +4.8     0         0 / 0     11
 r19c d255966   sign-off       +4.8     0.0       +4.8     0         0 / 0     11,325
 r20  0e75a4c   global route   -52.3    -1.28     +0.1     0         \-        \-
 r20  0e75a4c   ECO, stopped   -15.4    -0.15     -15.8    0         0         \-
+r21  d293739   clock tree     -57.2    -3.43     -21.1    \-        \-        \-
+r21  d293739   global route   -20.9    -0.16     +3.0     0         \-        \-
+r22  8f20ec7   clock tree     -30.3    -0.32     -20.8    \-        \-        \-
+r22  8f20ec7   global route   +9.3     0.0       +4.2     0         \-        \-
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -68,7 +72,9 @@ ECO results and the final one with its sign-off) and
 r19c_clean_rebuild.rst (the flow of r19 built from a clean clone and signed
 off again) and r20_repeatable_flow.rst (the place and tree stages without
 their mirroring step: repeated byte for byte, but the ECO stopped; not
-taken).
+taken) and r21_power_breakdown.rst (release 1.1's flow rebuilt to global
+route, and its power split by part) and r22_split_gate_tree.rst (the tree
+with split gates and shared alignment, and the flow without mirroring).
 The r19 rows start from r18's routed database; r19c is the same flow
 built from a clean clone; r20's second row gives the routed database before
 the ECO, which stopped. r19a and r19b are ECO

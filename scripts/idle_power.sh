@@ -7,7 +7,8 @@
 # DESIGN is a netlist (.v) or a database (.odb) of acrux_das, by default
 # build/flow/6_final.v, else build/flow/6_final.odb. Work files go to
 # POWER_DIR (default build/power). LANES must match the netlist when the
-# flow was run at another lane count.
+# flow was run at another lane count. POWER_BREAKDOWN names a file for the
+# power of both windows by clock-tree part.
 
 set -uo pipefail
 
@@ -70,6 +71,8 @@ if [[ $design == *.odb ]]; then
   netlist=$out/netlist.v
   cat > "$out/write_netlist.tcl" <<TCL
 read_db $design
+source $root/scripts/net_names.tcl
+rename_nets_apart_from_instances
 set physical {TAPCELL_ASAP7_75t_R}
 foreach vt {L R SL} {
   lappend physical FILLER_ASAP7_75t_\$vt FILLERxp5_ASAP7_75t_\$vt
@@ -204,16 +207,28 @@ done
 # Power
 # ------------------------------------------------------------------------------
 
+# The breakdown appends one table for each window to its own file
+breakdown=""
+if [ -n "${POWER_BREAKDOWN:-}" ]; then
+  breakdown=$(realpath -m "$POWER_BREAKDOWN")
+  rm -f "$breakdown"
+fi
+
 step "power analysis"
 (cd "$root" && POWER_DESIGN=$design POWER_SPEF=$spef POWER_SCOPE=TOP/$bench_top/dut POWER_WORK=$out \
   POWER_BUSY_VCD=$out/busy.vcd POWER_IDLE_VCD=$out/idle.vcd POWER_SDC=$root/sdc/acrux_das_func.sdc \
-  FLOW_PLATFORM=$kit FLOW_LIB_DIR=$lib_dir FLOW_THREADS=$threads \
+  POWER_BREAKDOWN=$breakdown FLOW_PLATFORM=$kit FLOW_LIB_DIR=$lib_dir FLOW_THREADS=$threads \
   openroad -no_init -exit -threads $threads scripts/idle_power.tcl) > "$out/power.log" 2>&1
 status=$?
-grep '^POWER' "$out/power.log"
+grep '^POWER\|^BREAKDOWN' "$out/power.log"
 step "done"
 grep -q '^POWER FAIL' "$out/power.log" && fail "see $out/power.log"
 [ $status -eq 0 ] || fail "power analysis ended with status $status, see $out/power.log"
 grep -q '^POWER PASS' "$out/power.log" || fail "no verdict in $out/power.log"
+if [ -n "$breakdown" ]; then
+  grep -q '^BREAKDOWN FAIL' "$out/power.log" && fail "breakdown does not add up, see $out/power.log and $breakdown"
+  [ "$(grep -c '^BREAKDOWN \(busy\|idle\):' "$out/power.log")" -eq 2 ] || fail "no breakdown of both windows in $out/power.log"
+  [ -s "$breakdown" ] || fail "no breakdown in $breakdown"
+fi
 echo "IDLE POWER PASS"
 exit 0

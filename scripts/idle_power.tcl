@@ -13,6 +13,15 @@ set scope     $::env(POWER_SCOPE)
 set limit_pct 15.0
 set min_share 90.0
 
+# Breakdown by clock-tree part, only when a table file is named
+set breakdown ""
+if {[info exists ::env(POWER_BREAKDOWN)]} {
+  set breakdown $::env(POWER_BREAKDOWN)
+}
+if {$breakdown ne ""} {
+  source [file dirname [info script]]/power_breakdown.tcl
+}
+
 # ------------------------------------------------------------------------------
 # Design, constraints and parasitics
 # ------------------------------------------------------------------------------
@@ -68,8 +77,13 @@ foreach ram {fakeram_256x128 fakeram_256x64} {
   close $handle
   read_liberty $copy
 }
+# Nets named like instances are renamed as in the netlist that the
+# workload run used (scripts/net_names.tcl); the final stage has done so
+# already, earlier stages have not
 if {[file extension $design] eq ".odb"} {
   read_db $design
+  source [file dirname [info script]]/net_names.tcl
+  rename_nets_apart_from_instances
 } else {
   read_kit_lefs
   read_verilog $design
@@ -159,6 +173,9 @@ foreach window {busy idle} {
   puts [format "POWER %s standard cells: %.4f mW (total %.4f mW, SRAM macros %.4f mW)" $window \
     [expr {1e3 * $cells}] [expr {1e3 * $total}] [expr {1e3 * $macros}]]
   print_breakdown $window $groups
+  if {$breakdown ne ""} {
+    power_breakdown $window $cells $breakdown
+  }
   dict set results $window [list $cells $share]
 }
 

@@ -25,7 +25,8 @@ case $stage in
   5_1_grt) script=flow/global_route.tcl; inputs="4_cts.odb";                   threads=${FLOW_THREADS:?} ;;
   5_route) script=flow/route.tcl;        inputs="5_1_grt.odb";                 threads=${FLOW_ROUTE_THREADS:?} ;;
   5_eco)   script=flow/eco.tcl;          inputs="5_route.odb 5_route.spef 5_route.figures"; threads=${FLOW_ROUTE_THREADS:?} ;;
-  6_final) script=flow/final.tcl;        inputs="5_eco.odb 5_eco.figures 5_route.figures";  threads=${FLOW_THREADS:?} ;;
+  5_leak)  script=flow/leakage.tcl;      inputs="5_eco.odb 5_eco.spef";        threads=${FLOW_THREADS:?} ;;
+  6_final) script=flow/final.tcl;        inputs="${FLOW_FINAL_SOURCE:?}.odb 5_eco.figures 5_route.figures 5_1_grt.rpt"; threads=${FLOW_THREADS:?} ;;
   *) echo "stage_repeat.sh: no stage $stage" >&2; exit 1 ;;
 esac
 
