@@ -364,14 +364,25 @@ in the flow yet.
      - Leakage is 0.993 mW of the 4.378 mW of idle standard-cell power (r19),
        and no step recovers it on paths with slack.
      - medium
-     - Open.
-     - open
+     - A leakage step after the ECO (flow/leakage.tcl) swaps cells one
+       flavour down (SL to L or R, L to R), footprint for footprint, timed on
+       the ECO's own extraction at SS and FF. It keeps worst setup and hold
+       at the smaller of their value and 6 and 5 ps, and reverts every swap
+       when its final check fails (seen to fail and revert on a bad input).
+       Clock-network cells are never swapped. On r22's routed database it
+       swapped 16,961 cells and cut leakage at SS from 0.663 to 0.308 mW.
+     - r22
    * - P3
      - Idle leaves the descriptor input, control state, registers, output
        stage and APB bridge on the running clock.
      - medium
-     - Open; decided by the idle power table of item 2 (runs/).
-     - open
+     - Open. The table of r21 puts 0.84 mW of idle power (22%) in the
+       4,111 registers on the free clock. The outputs of its synthesis gates
+       hardly toggle at idle (0.002 mW of switching), so most of that is read
+       as the registers hung on the free clock directly; that split was not
+       measured. Gating them is an RTL change with the whole bench, coverage
+       and mutants to pass again, which was not started.
+     - r21
    * - P4
      - The ECO stage's clock step sized up a trunk buffer shared by other
        groups (clkbuf_1_1_0_clk_free, BUFx12 to BUFx24, r20) for one late port
@@ -388,7 +399,13 @@ in the flow yet.
      - The ECO's setup repair stopped on GRT-0703 in the incremental global
        route (r20).
      - high
-     - Open.
+     - Open. r20's log was not kept. The message belongs to the global
+       router's code that builds a net's resistance and capacitance from its
+       routed segments, so the repair asked for the parasitics of a net
+       whose pin no longer meets the segments that the incremental route
+       holds, which fits a resized cell whose pin moved. The case was not
+       met in r22 (2 cells resized, 1 hold buffer) and was not reproduced,
+       so the stage has no handling for it yet.
      - open
    * - P6
      - The ECO stage takes the tree's double-spacing rule off 405 clock nets

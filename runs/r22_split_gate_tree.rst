@@ -78,3 +78,91 @@ The trunk centre buffer gave a cleaner edge at the root gates but a stage
 more, and was not taken. Smaller macro clusters left longer leaf wires.
 The flow takes 4a with three alignment passes instead of four, which left
 513 cells (27% of r21's).
+
+The flow run
+============
+
+r22 ran the flow of commit 8f20ec7 (the ECO's clock step of eccdef1) under
+make, from r21's stitched database through the ECO and the final stage, at
+four threads (eight for detailed routing). The place stage without
+mirroring had been run on its own from the same input and its database was
+taken; `make repeat-check` then ran it again and found it equal byte for
+byte, as it did for the tree and global-route stages::
+
+   stage_repeat.sh: PASS, 3_place.odb equal (782a85ce9cde3e4484cebafa42687348)
+   stage_repeat.sh: PASS, 4_cts.odb equal (12546a29a138aea11ac44afb700f937c)
+   stage_repeat.sh: PASS, 5_1_grt.odb equal (1d3cbe9ea714a43424961fd286fc0a69)
+
+The tree stage wrote::
+
+   clock gate split: 105 gates split into 650 more copies (clusters of at most 24 registers within 40.0 um)
+   clock_upper rule on 58 trunk and upper tree nets
+   lane trees: 105 buffers to SLVT
+   before alignment: 940 clock groups, mean latency 224.4 to 367.9 ps
+   alignment: 513 cells
+
+Global routing had no overflow and inserted 2,010 hold buffers (r21: 387),
+since more of each path's clock latency is unshared and takes the 5% derate.
+Detailed routing ended with no violation in 49 minutes (579,657 um). The
+ECO, with the upper clock nets keeping their double spacing, rerouted 41
+nets and converged to no violation (136, 10, 3, 0). On its extracted wires
+before repair, port skew was 34.3 ps at SS and no port register was outside
+35 ps, so its clock step changed nothing.
+
+r22L took r22's ECO database through the leakage step (commit 682818c),
+then the final stage and the views by their recipes' commands::
+
+   leakage: 20358 cells may move down a flavour
+     kind       sequential      other      total
+     SL to L             0        831        831
+     SL to R             0        672        672
+     L to R          10689       4769      15458
+     check          before      after      limit
+     ss setup         8.45       6.08       6.00
+     ss hold          6.65      27.94       5.00
+     ff setup       185.24     177.92       6.00
+     ff hold          6.58      11.95       5.00
+   leakage: standard-cell leakage at SS 0.6631 mW before, 0.3082 mW after (53.5% saved)
+
+The final clock report of r22L::
+
+   clock  corner sinks             count    min_ps   mean_ps    max_ps   skew_ps
+   clk    ss   registers         10949     296.0     324.7     370.4      74.4
+   clk    ss   port skew           897      34.3 ps worst offset, limit 46.9 ps, 0 outside
+   clk    ff   registers         10949     182.0     200.9     232.1      50.1
+   clk    ff   port skew           897      20.4 ps worst offset, limit 46.9 ps, 0 outside
+
+The table below gives r19 (release 1.1), r22 (the new tree, before the
+leakage step) and r22L. Power is standard-cell power at SS from the
+workload run on each final stage's own extraction (make power-breakdown);
+r19's is from its sign-off. Slack is from the flow's final report; TT and
+the sign-off's own figures are in the sign-off record of r22L.
+
+=============================== ============== ============== ==============
+Figure                          r19            r22            r22L
+=============================== ============== ============== ==============
+Idle standard-cell power        4.378 mW       3.628 mW       3.165 mW
+Full-load standard-cell power   29.99 mW       26.43 mW       25.38 mW
+Ratio                           14.60%         13.73%         12.47%
+Leakage, idle window            0.993 mW       0.886 mW       0.468 mW
+clk insertion at SS / FF        468.8 / 278.6  325.1 / 201.2  324.7 / 200.9
+Alignment cells                 not recorded   513            513
+Setup WNS at SS                 +4.8 ps        +8.5 ps        +6.1 ps
+Hold WNS at SS / FF             +8.0 / +4.8    +6.7 / +6.6    +27.9 / +11.9
+Port skew at SS / FF            41.2 / 43.0    34.4 / 20.4    34.3 / 20.4
+Cells                           83,021         78,725         78,725
+SLVT share                      4.7%           4.7%           2.8%
+=============================== ============== ============== ==============
+
+Idle power is short of the 12% aim. In r22L the free clock's tree buffers
+take 1.479 mW of the 3.165 mW idle (47%), its registers 0.711 mW, its
+alignment cells 0.332 mW and its gate copies 0.155 mW. Splitting the free
+clock's 101 synthesis gates into 281 copies moved the tree wires that lay
+behind those gates ahead of them, onto the running clock. A tree that keeps
+the free clock's gates high in the tree, with the distance behind them,
+and gating of the free clock's own registers (P3) are the next steps.
+r21's free tree buffers took 0.824 mW at the tree stage, against 1.203 mW
+for r22 at the same stage.
+
+Not run in this record: make repeat-check on 5_route, 5_eco, 5_leak and
+6_final; a clean-checkout make signoff of this flow.

@@ -155,14 +155,59 @@ databases. No database, GDS or netlist is committed.
 
 ## Release 1.2 work
 
-Open, in doc/design_review.rst as item C1 and P1 to P8: a flow whose every
-stage repeats byte for byte, so that the committed views are what a clean
-checkout builds; a clock tree with at most 350 ps of insertion delay at SS
-and at most a third of r19's alignment cells; leakage recovery by threshold
-flavour; gating of what idle leaves clocked; the ECO's clock step and setup
-repair; the clock nets' spacing rule through the ECO; and the rule deck over
-more windows. Idle standard-cell power is to fall to at most 12% of full
-load.
+Release 1.2 is not yet declared. Its flow is committed, and run r22L is
+its result so far. r22L was built from synthesis to the final stage on this
+machine, with the flow of commit 682818c. The stages up to the ECO ran under
+make in a clone of 8f20ec7/eccdef1, whose stage inputs are equal. The
+leakage step, the final stage and the views then ran by their recipes'
+commands. This is not yet the clean-checkout `make signoff` that the
+release needs. The records are runs/r21_power_breakdown.rst and
+runs/r22_split_gate_tree.rst, and the review items are C1 and P1 to P8 in
+doc/design_review.rst.
+
+What changed from release 1.1:
+- Synthesis clock gates are split by register cluster, and the trees are
+  built on the root nets only. Alignment stages that a whole subtree needs
+  go ahead of its root once. Insertion delay at SS fell from 468.8 to 324.7
+  ps, and alignment cells from 1,870 (r21, release 1.1's flow rebuilt) to
+  513.
+- optimize_mirroring is gone from the place and tree stages. `make
+  repeat-check` passed on 3_place, 4_cts and 5_1_grt of r22.
+- A leakage step after the ECO swaps cells to lower-leakage flavours of the
+  same footprint. It cut leakage at SS from 0.663 to 0.308 mW.
+- The upper clock nets carry their own double-spacing rule on M4 to M7
+  through the ECO, which no longer strips it.
+- The ECO's clock step sizes only buffers of the late group, and keeps no
+  size that loses setup.
+- `make signoff` checks its tools first. `make power-breakdown` splits
+  power by clock-tree part.
+
+The table compares release 1.1 (r19) with r22L. Power is standard-cell
+power at SS from the workload run, on each final stage's own extraction.
+
+| Figure | r19 (release 1.1) | r22L |
+|---|---|---|
+| Idle / full-load standard-cell power | 4.378 / 29.99 mW, 14.60% | 3.165 / 25.38 mW, 12.47% |
+| Leakage, idle window | 0.993 mW | 0.468 mW |
+| clk insertion delay, SS / FF | 468.8 / 278.6 ps | 324.7 / 200.9 ps |
+| Alignment cells | not recorded (1,870 in r21) | 513 |
+| Setup WNS at SS (flow's final report) | +4.8 ps | +6.1 ps |
+| Hold WNS at SS / FF (flow's final report) | +8.0 / +4.8 ps | +27.9 / +11.9 ps |
+| Port-register skew at SS / FF | 41.2 / 43.0 ps | 34.3 / 20.4 ps |
+| Cells (placed, with tree and repair) | 83,021 | 78,725 |
+| SLVT share | 4.7% | 2.8% |
+
+Still open for release 1.2:
+- Idle power is 12.47% against the aim of 12%. The free clock's tree now
+  reaches every copy of the free clock's split gates, so its buffers toggle
+  at idle: they take 1.48 mW, 47% of idle power in r22L. The free clock's
+  registers take 0.71 mW (P3, RTL gating, not started).
+- A clean-checkout `make signoff` of this flow, re-recorded figures
+  (runs/signoff.csv), the views and the integration datasheet at r22L's
+  figures, `signoff run --release`, and the tag.
+- `make repeat-check` on 5_route, 5_eco, 5_leak and 6_final.
+- P5 (GRT-0703 in the ECO's setup repair) has no handling. The rule deck
+  over more seeds (P8) was not run.
 
 ## Tools
 
