@@ -182,20 +182,34 @@ What changed from release 1.1:
 - `make signoff` checks its tools first. `make power-breakdown` splits
   power by clock-tree part.
 
-The table compares release 1.1 (r19) with r22L. Power is standard-cell
-power at SS from the workload run, on each final stage's own extraction.
+The table compares release 1.1 (r19) with r22L. Slack, insertion delay,
+skew, slew and drop are the sign-off's own figures on each database. Power
+is standard-cell power at SS from the workload run (make idle-power on the
+sign-off's SS parasitics; the final stage's own extraction gave the same
+figures).
 
 | Figure | r19 (release 1.1) | r22L |
 |---|---|---|
 | Idle / full-load standard-cell power | 4.378 / 29.99 mW, 14.60% | 3.165 / 25.38 mW, 12.47% |
 | Leakage, idle window | 0.993 mW | 0.468 mW |
-| clk insertion delay, SS / FF | 468.8 / 278.6 ps | 324.7 / 200.9 ps |
+| clk insertion delay, SS / TT / FF | 468.8 / 347.4 / 278.6 ps | 324.7 / 245.7 / 200.9 ps |
 | Alignment cells | not recorded (1,870 in r21) | 513 |
-| Setup WNS at SS (flow's final report) | +4.8 ps | +6.1 ps |
-| Hold WNS at SS / FF (flow's final report) | +8.0 / +4.8 ps | +27.9 / +11.9 ps |
-| Port-register skew at SS / FF | 41.2 / 43.0 ps | 34.3 / 20.4 ps |
+| Setup WNS at SS / TT / FF | +4.8 / +135.9 / +196.4 ps | +6.1 / +118.9 / +178.6 ps |
+| Hold WNS at SS / TT / FF | +8.0 / +9.2 / +4.8 ps | +25.7 / +19.5 / +11.9 ps |
+| Port-register skew (worst corner) | 43.0 ps | 34.3 ps |
+| Clock-pin slew at TT | 58.4 ps | 59.3 ps |
+| Static drop | 0.81% | 0.88% |
+| Power over the whole workload run (sign-off) | 65.2 mW | 61.4 mW |
 | Cells (placed, with tree and repair) | 83,021 | 78,725 |
 | SLVT share | 4.7% | 2.8% |
+
+Setup slack at TT and FF is smaller than r19's, because the leakage step
+slowed 15,458 cells to RVT where slack allowed; setup at SS and hold at
+every corner are larger. The sign-off run on r22L (its first, with r19's
+runs/signoff.csv) passed every check but the record check, whose figures
+moved with the new tree (cell area 10,852 against 11,325 um2, wire
+578,405 against 594,754 um, power 61.4 against 65.2 mW, timed endpoints
+48,715 against 47,415).
 
 Still open for release 1.2:
 - Idle power is 12.47% against the aim of 12%. The free clock's tree now
