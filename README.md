@@ -132,18 +132,18 @@ SIGNOFF PASS (30 passed, its record check within 2% of runs/signoff.csv on
 `--record` run that wrote runs/signoff.csv (SIGNOFF PASS, 29 passed). The
 project's own checks pass on the same database: four-state reset, scan
 shift through all sixteen chains, idle power (14.60% on the sign-off's SS
-parasitics) and make views-compare. The views folder holds r19's LEF
-abstract and Liberty models at SS and FF, which the sign-off holds equal to
-what make views builds.
+parasitics) and make views-compare. Release 1.1's views (r19's LEF
+abstract and Liberty models at SS and FF) and its runs/signoff.csv are those
+of tag v1.1; the views folder of later commits holds r22L's.
 
-The release is built with
+Release 1.1 is built from its tag with
 
     make final
     make views
     signoff run signoff/acrux_das.toml --release
 
 which, in a build folder holding r18's routed database, repeat r19 (the
-stage stamps of synthesis to detailed route are equal to this commit's).
+stage stamps of synthesis to detailed route are equal to that commit's).
 From a clean checkout the same commands, or `make signoff`, run every stage.
 r19c did so from a clone of this flow and passed the whole sign-off with
 views equal byte for byte to the committed ones. That result does not hold in
