@@ -16,7 +16,7 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 - Its place stage mirrored 22,581 cells, and its tree stage 29,618. Its ECO made 31 slew buffers and 159 rerouted nets, against r19's 32 and 160, and sized the trunk buffer clkbuf_1_1_0_clk_free from BUFx12 to BUFx12f. Its port-skew step left one port register 46.3 ps late at FF, against a window of 46.9 ps.
 - Its first attempt stopped after about five and a half hours: `xvfb-run` was not installed and nothing checked for it. `make signoff` now checks every tool it calls before the first stage (scripts/check_tools.sh).
 
-Release 1.2 is the work in progress: a flow that repeats, and idle and clock power recovery (section "Release 1.2 work" below).
+Release 1.2 is the work in progress: a flow that repeats, and idle and clock power recovery (section "Release 1.2 work" below). Its development run r22L (flow of commit 682818c) passed every sign-off check but the record check against release 1.1's figures, at 324.7 ps of clk insertion delay at SS and 12.47% idle power; it is not a clean-checkout build and not signed off.
 
 The run of record is r19 (runs/r19_eco_closure.rst): r18's routed database
 (synthesis to detailed route with the flow of commit c98810d, whose stage
