@@ -425,10 +425,16 @@ in the flow yet.
      - high
      - optimize_mirroring is left out of the place and tree stages. The
        split-gate tree of P1 was built on the placement without it, and its
-       latest group is a lane copy at 367.9 ps, no branch out of line.
+       latest group is a lane copy at 367.9 ps, no branch out of line. make
+       repeat-check passed on r22's 3_place, 4_cts, 5_1_grt, 5_route (eight
+       threads) and 5_eco. A clean-checkout build of this flow has not been
+       run, so the committed views are not yet shown to be what such a
+       build makes.
      - r22, repeat-check
    * - P8
      - The rule deck ran on 89 of the die's 442 windows in one run.
      - low
      - Open: further seeds at the release, each with its own output folder.
+       The sign-off runs of r22L drew the same 89 windows; no further seed
+       was run.
      - open

@@ -93,6 +93,11 @@ byte, as it did for the tree and global-route stages::
    stage_repeat.sh: PASS, 4_cts.odb equal (12546a29a138aea11ac44afb700f937c)
    stage_repeat.sh: PASS, 5_1_grt.odb equal (1d3cbe9ea714a43424961fd286fc0a69)
 
+and later, at eight threads, the detailed route and the ECO::
+
+   stage_repeat.sh: PASS, 5_route.odb equal (2706fda1b886fa6edccfaad039b90743)
+   stage_repeat.sh: PASS, 5_eco.odb equal (084913e88222ca52781fd1eef1ffa2af)
+
 The tree stage wrote::
 
    clock gate split: 105 gates split into 650 more copies (clusters of at most 24 registers within 40.0 um)
@@ -164,5 +169,5 @@ and gating of the free clock's own registers (P3) are the next steps.
 r21's free tree buffers took 0.824 mW at the tree stage, against 1.203 mW
 for r22 at the same stage.
 
-Not run in this record: make repeat-check on 5_route, 5_eco, 5_leak and
-6_final; a clean-checkout make signoff of this flow.
+Not run in this record: make repeat-check on 5_leak and 6_final; a
+clean-checkout make signoff of this flow.
