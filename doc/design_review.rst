@@ -427,7 +427,7 @@ in the flow yet.
        split-gate tree of P1 was built on the placement without it, and its
        latest group is a lane copy at 367.9 ps, no branch out of line. make
        repeat-check passed on r22's 3_place, 4_cts, 5_1_grt, 5_route (eight
-       threads) and 5_eco. A clean-checkout build of this flow has not been
+       threads) and 5_eco, and on r22L's 5_leak and 6_final. A clean-checkout build of this flow has not been
        run, so the committed views are not yet shown to be what such a
        build makes.
      - r22, repeat-check

@@ -98,6 +98,12 @@ and later, at eight threads, the detailed route and the ECO::
    stage_repeat.sh: PASS, 5_route.odb equal (2706fda1b886fa6edccfaad039b90743)
    stage_repeat.sh: PASS, 5_eco.odb equal (084913e88222ca52781fd1eef1ffa2af)
 
+and on r22L the leakage step and the final stage, which writes its source
+database unchanged::
+
+   stage_repeat.sh: PASS, 5_leak.odb equal (36c4adf2d800e36ff33a5233eb3f5729)
+   stage_repeat.sh: PASS, 6_final.odb equal (36c4adf2d800e36ff33a5233eb3f5729)
+
 The tree stage wrote::
 
    clock gate split: 105 gates split into 650 more copies (clusters of at most 24 registers within 40.0 um)
@@ -169,5 +175,4 @@ and gating of the free clock's own registers (P3) are the next steps.
 r21's free tree buffers took 0.824 mW at the tree stage, against 1.203 mW
 for r22 at the same stage.
 
-Not run in this record: make repeat-check on 5_leak and 6_final; a
-clean-checkout make signoff of this flow.
+Not run in this record: a clean-checkout make signoff of this flow.

@@ -172,8 +172,10 @@ What changed from release 1.1:
   ps, and alignment cells from 1,870 (r21, release 1.1's flow rebuilt) to
   513.
 - optimize_mirroring is gone from the place and tree stages. `make
-  repeat-check` passed on r22's 3_place, 4_cts, 5_1_grt, 5_route (eight
-  threads) and 5_eco.
+  repeat-check` passed on every stage it covers: r22's 3_place, 4_cts,
+  5_1_grt, 5_route (eight threads) and 5_eco, and r22L's 5_leak and 6_final
+  (the final stage writes its source database unchanged, so that pass
+  shows little).
 - A leakage step after the ECO swaps cells to lower-leakage flavours of the
   same footprint. It cut leakage at SS from 0.663 to 0.308 mW.
 - The upper clock nets carry their own double-spacing rule on M4 to M7
@@ -220,7 +222,6 @@ Still open for release 1.2:
 - A clean-checkout `make signoff` of this flow, re-recorded figures
   (runs/signoff.csv), the views and the integration datasheet at r22L's
   figures, `signoff run --release`, and the tag.
-- `make repeat-check` on 5_leak and 6_final.
 - P5 (GRT-0703 in the ECO's setup repair) has no handling. The rule deck
   over more seeds (P8) was not run.
 
