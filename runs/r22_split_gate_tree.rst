@@ -175,4 +175,27 @@ and gating of the free clock's own registers (P3) are the next steps.
 r21's free tree buffers took 0.824 mW at the tree stage, against 1.203 mW
 for r22 at the same stage.
 
+The sign-off on r22L, with the views of r22L in place, first ran against
+r19's runs/signoff.csv and failed only its record check::
+
+   fail cell_area_um2: 10852, recorded as 11325 (within 226)
+   fail excepted_endpoints: 2466, recorded as 2418 (within 0.02)
+   fail power_mw: 61.434, recorded as 65.199 (within 1.3)
+   fail timed_endpoints: 48715, recorded as 47415 (within 948)
+   fail wire_length_um: 5.784e+05, recorded as 5.9475e+05 (within 1.19e+04)
+   SIGNOFF FAIL acrux_das (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+The figures moved with the tree: fewer cells and wires, less power, and
+the gate copies' enable pins as new endpoints. The run with --record then
+ended::
+
+   SIGNOFF PASS acrux_das: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures: setup +6.1, +118.9 and +178.6 ps at SS, TT and FF; hold
++25.7, +19.5 and +11.9 ps; clk insertion 324.7, 245.7 and 200.9 ps; port
+skew 34.3 ps; clock-pin slew 59.3 ps at TT; drop 0.88%; 61.4 mW over the
+whole workload run. The project's own checks passed on r22L: idle power
+(12.47% on the sign-off's SS parasitics), scan shift (16 chains), the
+four-state reset check and make views-compare (within 5 ps).
+
 Not run in this record: a clean-checkout make signoff of this flow.

@@ -45,6 +45,8 @@ r21  d293739   clock tree     -57.2    -3.43     -21.1    \-        \-        \-
 r21  d293739   global route   -20.9    -0.16     +3.0     0         \-        \-
 r22  8f20ec7   clock tree     -30.3    -0.32     -20.8    \-        \-        \-
 r22  8f20ec7   global route   +9.3     0.0       +4.2     0         \-        \-
+r22  eccdef1   final stage    +8.5     0.0       +6.6     0         0         10,852
+r22L 682818c   sign-off       +6.1     0.0       +11.9    0         0 / 0     10,852
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -85,6 +87,7 @@ For r13 the DRC column gives the router's violations and then the rule
 deck's markers.
 The hold column gives the worst of SS and FF where both were timed.
 
-runs/signoff.csv holds the main figures of the sign-off run of r19. It is
-written by ``signoff run signoff/acrux_das.toml --record`` and is not edited
-by hand; the sign-off's record check compares each later run with it.
+runs/signoff.csv holds the main figures of the sign-off run of r22L (r19's
+are in tag v1.1). It is written by ``signoff run signoff/acrux_das.toml
+--record`` and is not edited by hand; the sign-off's record check compares
+each later run with it.

@@ -16,7 +16,7 @@ specification is doc/spec.rst, the ports and registers are in doc/interface.rst.
 - Its place stage mirrored 22,581 cells, and its tree stage 29,618. Its ECO made 31 slew buffers and 159 rerouted nets, against r19's 32 and 160, and sized the trunk buffer clkbuf_1_1_0_clk_free from BUFx12 to BUFx12f. Its port-skew step left one port register 46.3 ps late at FF, against a window of 46.9 ps.
 - Its first attempt stopped after about five and a half hours: `xvfb-run` was not installed and nothing checked for it. `make signoff` now checks every tool it calls before the first stage (scripts/check_tools.sh).
 
-Release 1.2 is the work in progress: a flow that repeats, and idle and clock power recovery (section "Release 1.2 work" below). Its development run r22L (flow of commit 682818c) passed every sign-off check but the record check against release 1.1's figures, at 324.7 ps of clk insertion delay at SS and 12.47% idle power; it is not a clean-checkout build and not signed off.
+Release 1.2 is the work in progress: a flow that repeats, and idle and clock power recovery (section "Release 1.2 work" below). Its development run r22L (flow of commit 682818c) is signed off: `signoff run signoff/acrux_das.toml --record` ended `SIGNOFF PASS acrux_das: 29 passed` (frozen, antenna, levels, faults and record not applicable) and wrote runs/signoff.csv, at 324.7 ps of clk insertion delay at SS and 12.47% idle power. It is not a clean-checkout build, and release 1.2 is not declared.
 
 The run of record is r19 (runs/r19_eco_closure.rst): r18's routed database
 (synthesis to detailed route with the flow of commit c98810d, whose stage
@@ -208,20 +208,27 @@ figures).
 
 Setup slack at TT and FF is smaller than r19's, because the leakage step
 slowed 15,458 cells to RVT where slack allowed; setup at SS and hold at
-every corner are larger. The sign-off run on r22L (its first, with r19's
-runs/signoff.csv) passed every check but the record check, whose figures
-moved with the new tree (cell area 10,852 against 11,325 um2, wire
-578,405 against 594,754 um, power 61.4 against 65.2 mW, timed endpoints
-48,715 against 47,415).
+every corner are larger. The first sign-off run on r22L, against r19's
+runs/signoff.csv, passed every check but the record check, whose figures
+moved with the new tree (cell area 10,852 against 11,325 um2, wire 578,405
+against 594,754 um, power 61.4 against 65.2 mW, timed endpoints 48,715
+against 47,415). The `--record` run then passed and wrote r22L's figures to
+runs/signoff.csv. On r22L the project's own checks pass: idle power
+(12.47%), scan shift through all sixteen chains, the four-state reset check
+and make views-compare (every port figure within 5 ps at SS and FF).
 
 Still open for release 1.2:
 - Idle power is 12.47% against the aim of 12%. The free clock's tree now
   reaches every copy of the free clock's split gates, so its buffers toggle
   at idle: they take 1.48 mW, 47% of idle power in r22L. The free clock's
   registers take 0.71 mW (P3, RTL gating, not started).
-- A clean-checkout `make signoff` of this flow, re-recorded figures
-  (runs/signoff.csv), the views and the integration datasheet at r22L's
-  figures, `signoff run --release`, and the tag.
+- A clean-checkout `make signoff` of this flow, which would show that the
+  committed views and record are what a new build makes; the integration
+  datasheet and the specification's power figures at r22L's figures;
+  `signoff run --release`; and the tag.
+- Clock-pin slew is 59.3 ps at TT against 60 ps, with little margin.
+- Global routing inserted 2,010 hold buffers (r21: 387), since more of
+  each path's clock latency is unshared.
 - P5 (GRT-0703 in the ECO's setup repair) has no handling. The rule deck
   over more seeds (P8) was not run.
 
