@@ -434,7 +434,10 @@ in the flow yet.
    * - P8
      - The rule deck ran on 89 of the die's 442 windows in one run.
      - low
-     - Open: further seeds at the release, each with its own output folder.
-       The sign-off runs of r22L drew the same 89 windows; no further seed
-       was run.
-     - open
+     - On r22L, ``signoff run --only drc`` ran with seeds 2 and 3, each with
+       its own output folder, beside the sign-off's own draw: each PASS, 0
+       markers, 89 windows each. Identified by the centre of each window's
+       cell layers in its GDS (rounded to 2 um, an own reading), the three
+       draws covered 195 distinct windows of 442. The release run is to
+       repeat this.
+     - r22L

@@ -229,8 +229,10 @@ Still open for release 1.2:
 - Clock-pin slew is 59.3 ps at TT against 60 ps, with little margin.
 - Global routing inserted 2,010 hold buffers (r21: 387), since more of
   each path's clock latency is unshared.
-- P5 (GRT-0703 in the ECO's setup repair) has no handling. The rule deck
-  over more seeds (P8) was not run.
+- P5 (GRT-0703 in the ECO's setup repair) has no handling.
+- The rule deck: on r22L, seeds 2 and 3 of `signoff run --only drc` passed
+  beside the sign-off's own draw; together they covered 195 of the die's
+  442 windows (P8), so 247 windows were never checked.
 
 ## Tools
 
