@@ -198,4 +198,15 @@ whole workload run. The project's own checks passed on r22L: idle power
 (12.47% on the sign-off's SS parasitics), scan shift (16 chains), the
 four-state reset check and make views-compare (within 5 ps).
 
+The rule deck ran again on r22L with seeds 2 and 3, each in its own output
+folder (``signoff run --only drc --seed N``)::
+
+   PASS  drc          3 of 3 items passed, 1496 s
+           note: the deck ran on 89 of the die's 442 windows; --seed draws others
+   PASS  drc          3 of 3 items passed, 1498 s
+
+Each window was identified by the centre of its cell layers in the window
+GDS that the run left, rounded to 2 um. The sign-off's own draw and the two
+seeds covered 195 distinct windows (25, 23 and 33 shared between pairs).
+
 Not run in this record: a clean-checkout make signoff of this flow.
