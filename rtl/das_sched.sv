@@ -114,8 +114,8 @@ module das_sched
   logic [7:0]      rx_addr;
   logic            rx_entry;
   logic            new_entry;
-  logic            enable_q;
-  logic            enable_rise;
+  logic            stop_q;
+  logic            stopping;
   logic            accept_group;
   logic            accept_query;
   logic            accept_point;
@@ -230,8 +230,9 @@ module das_sched
   // Descriptor input
   // ===========================================================================
 
-  // The skid buffer takes the beat that arrives in the cycle ready falls
-  assign desc_ready = ready_q & cfg_enable & ~rst;
+  // The skid buffer takes the beat that arrives in the cycle ready falls.
+  // Ready stays low while a stop is pending, even if ENABLE is set again.
+  assign desc_ready = ready_q & cfg_enable & ~stop_q & ~rst;
   assign desc_push  = desc_valid & desc_ready;
   assign beat       = skid_data[skid_head];
   assign beat_valid = (skid_count != 2'd0);
@@ -267,7 +268,13 @@ module das_sched
   // Parser
   // ---------------------------------------------------------------------------
 
-  assign enable_rise = cfg_enable & ~enable_q;
+  // Clearing ENABLE requests a stop (interface specification, section 2.3).
+  // The beats already in the skid buffer are parsed as usual; once it is
+  // empty, an open group is closed as on a format error, without DESC_ERROR,
+  // a partial query is dropped and the parser is left unaligned. The request
+  // is held in stop_q while beats remain, so a rise of ENABLE before then
+  // neither reopens the input nor realigns the beats accepted before it.
+  assign stopping = stop_q | ~cfg_enable;
 
   // A group header that ends a group early is not consumed here; the parser
   // moves to RX_GROUP and takes it as a new group in a later cycle.
@@ -282,13 +289,15 @@ module das_sched
     close_group    = 1'b0;
     format_error   = 1'b0;
 
-    if (enable_rise) begin
-      rx_state_next = RX_SYNC;
-      if (rx_state == RX_QUERY || rx_state == RX_POINT) begin
-        close_group = 1'b1;
-        drop_query  = (rx_state == RX_POINT);
+    if (!beat_valid) begin
+      if (stopping) begin
+        rx_state_next = RX_SYNC;
+        if (rx_state == RX_QUERY || rx_state == RX_POINT) begin
+          close_group = 1'b1;
+          drop_query  = (rx_state == RX_POINT);
+        end
       end
-    end else if (beat_valid) begin
+    end else begin
       case (rx_state)
         RX_SYNC,
         RX_GROUP: begin
@@ -367,10 +376,10 @@ module das_sched
       rx_addr   <= 8'd0;
       rx_entry  <= 1'b0;
       new_entry <= 1'b0;
-      enable_q  <= 1'b0;
+      stop_q    <= 1'b0;
     end else begin
       rx_state <= rx_state_next;
-      enable_q <= cfg_enable;
+      stop_q   <= stopping & beat_valid;
       if (accept_group) begin
         rx_entry  <= new_entry;
         new_entry <= ~new_entry;
