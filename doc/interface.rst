@@ -157,17 +157,23 @@ The following are format errors:
 On a format error IRQ_STATUS.DESC_ERROR is set and the query being received, if
 any, is dropped. Its group is closed with the queries already complete, and a
 group with no complete query gives no result. Its window is fetched all the
-same, because every accepted group header opens a group. Beats are then
-discarded until a group header. If the offending beat is itself a group header,
-it starts the next group at once.
+same, because every accepted group header with a nonzero query count opens a
+group. Beats are then discarded until a group header. If the offending beat is
+itself a group header with a nonzero query count, it starts the next group at
+once. A group header with a query count of 0 opens no group.
+
+Every discarded beat sets DESC_ERROR. The bit is set two clk cycles after the
+block reads the offending or discarded beat from its input buffer, which can be
+long after the beat was accepted while the descriptor list or group table is
+full.
 
 2.3 ENABLE and realignment
 --------------------------
 
 CTRL.ENABLE resets to 0. When it goes from 0 to 1 the input is unaligned, and
-beats are discarded until the first group header. If any beat was discarded,
-DESC_ERROR is set. After rst_n alone the producer may be in the middle of a
-group, so software restores the configuration, sets ENABLE, and the stream
+beats are discarded until the first group header. Every discarded beat sets
+DESC_ERROR (section 2.2). After rst_n alone the producer may be in the middle of
+a group, so software restores the configuration, sets ENABLE, and the stream
 realigns at the next group.
 
 Clearing ENABLE stops the acceptance of new beats at once, and the work already
@@ -209,8 +215,9 @@ The feature map of level l and head h holds 32 BF16 channels of pixel (x, y) in
 
    FM_BASE[l] + h * HEAD_PITCH[l] + y * ROW_PITCH[l] + 64 * x
 
-Channel c is at byte offset 2c, little endian. A pixel exists when
-0 <= x < WIDTH[l] and 0 <= y < HEIGHT[l]. Bases and pitches are 64-byte aligned.
+The sum is taken modulo 2^40. Channel c is at byte offset 2c, little endian. A
+pixel exists when 0 <= x < WIDTH[l] and 0 <= y < HEIGHT[l]. Bases and pitches
+are 64-byte aligned.
 
 4.2 Requests
 ------------
@@ -321,16 +328,17 @@ rst_n alone      desc_ready, res_valid, axi_arvalid and axi_rready are 0 while t
                  at once (pready = 1 in the access phase) with PSLVERR = 1 and
                  prdata = 0.
 presetn alone    The core runs on and keeps its registers. The bridge is cleared
-                 and apb_pready is 0 while it is in reset. irq is 0 during the reset
-                 and restarts from the synchronized core level after it.
+                 and apb_pready is 0 while it is in reset. irq is 0 from the third
+                 pclk edge after presetn falls to the third after it rises, and
+                 then follows the synchronized core level.
 ================ ==================================================================
 
 A transfer that completed at an edge before the core entered reset is lost with
 the reset. No port completes a transfer while the logic behind it is in reset,
 because the valid and ready outputs are gated by the core reset, which is itself
-a register output. res_last is 0 from the first edge in reset until the first
-beat. res_data, res_tag, res_head, axi_araddr and axi_arlen hold no defined value
-while their valid is 0.
+a register output. res_last is 0 from the third clk edge after rst_n falls
+until the first beat. res_data, res_tag, res_head, axi_araddr and axi_arlen
+hold no defined value while their valid is 0.
 
 After rst_n the producer may be in the middle of a group. Software restores the
 configuration and sets ENABLE, and the stream realigns at the next group header
@@ -398,8 +406,8 @@ W1C and event on one IRQ_STATUS bit     The event wins, and the bit stays 1.
 Counter read and counted event          The read returns the count before that cycle's event.
 ENABLE cleared during a group           Accepted beats are processed, the open group is closed
                                         (section 2.3).
-Format error and group header           A group header that ends a group by a format error starts
-                                        the next group at once.
+Format error and group header           A group header with a nonzero query count that ends a
+                                        group by a format error starts the next group at once.
 Error beat during a fill or refill      Zeros are written in its place and processing goes on.
 Reset and transfers                     No transfer completes while the logic behind the port is
                                         in reset (section 6).

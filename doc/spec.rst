@@ -124,10 +124,10 @@ slot's entries are not needed again. A diverted job keeps its slot while it
 waits in the miss queue.
 
 Groups are processed in arrival order, and group g uses feature buffer g mod 2.
-Every accepted group header opens a group and takes the next buffer, even when a
-format error later leaves the group with no complete query. Its window is then
-still fetched and its pass is empty. A job can issue only when all 17 of its
-list entries are written.
+Every accepted group header with a nonzero query count opens a group and takes
+the next buffer, even when a format error later leaves the group with no
+complete query. Its window is then still fetched and its pass is empty. A job
+can issue only when all 17 of its list entries are written.
 
 ===============================
 3 Pipeline and Cycle Budget
@@ -292,10 +292,10 @@ px = rx + offset, a signed 16.8 value in 24 bits, with floor_x = px >> 8
 The widths follow from the ranges. rx is below 2^13, so px lies in
 [-2^14, 2^13 + 2^14) and never overflows 16 integer bits. A positively saturated
 offset gives floor_x >= 16383, beyond every map (WIDTH and HEIGHT are at most
-16383) and every window (ox is at most 8191). A negatively saturated one gives
-floor_x <= -8193. A saturated point therefore misses, its refill window lies
-wholly outside the map, and it samples zeros. Without saturation a large finite
-offset would wrap back into the image.
+16383) and every fill window (ox is at most 8191). A negatively saturated one
+gives floor_x <= -8193. A saturated point therefore misses the fill window, its
+four corners lie outside the map, and it samples zeros. Without saturation a
+large finite offset would wrap back into the image.
 
 5.3 Corner weights
 ------------------
