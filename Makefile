@@ -7,7 +7,7 @@ PYTHON       ?= python3
 SIGNOFF_CFG  := signoff/acrux_das.toml
 FLOW_THREADS ?= 4
 
-.PHONY: all ci test-model xprop signoff-function signoff-early signoff check-tools
+.PHONY: all ci test-model xprop xprop-final signoff-function signoff-early signoff check-tools
 
 all: place
 
@@ -47,6 +47,13 @@ signoff-early:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
+# The reset check on a flow netlist and the kit's cell models. Any netlist of
+# the flow can be given (XPROP_NETLIST=build/flow/1_synth.v).
+XPROP_NETLIST ?= $(FLOW_OUT)/6_final.v
+
+xprop-final:
+	XPROP_OUT=$(FLOW_OUT)/xprop_final bash scripts/xprop_check.sh --netlist $(XPROP_NETLIST)
+
 # Every tool is checked before the first stage, then the stages and views
 # are built; the command and the project's own scripts all run, and any
 # failure fails the target
@@ -56,6 +63,7 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CFG) || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory xprop-final || status=1; \
 	$(MAKE) --no-print-directory scan-check || status=1; \
 	$(MAKE) --no-print-directory idle-power POWER_SPEF=build/signoff/acrux_das/parasitics/SS.spef || status=1; \
 	exit $$status

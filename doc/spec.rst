@@ -810,8 +810,13 @@ M9               power straps at 21.6 um, block supply pins VDD and VSS
 
 The macros carry halos, the channel mouths take soft placement blockages, and
 short rows beside macros get their own tap cells. A script in CI holds the
-placed design to these rules (utilization within 2 points of 54%, keep-outs, pin
-edges, macro orientation, scan flip-flops, routing layers).
+stitched design to these rules (utilization within 2 points of 54%, keep-outs,
+pin edges, macro orientation, routing layers) and to the scan rules of
+section 10. It checks that every flip-flop is a scan flip-flop, traces each of
+the sixteen chains from scan_in to scan_out and takes the clock of every
+flip-flop from its clock pin. Chains 0 to 14 must hold clk flip-flops only and
+chain 15 pclk flip-flops only, the clk chains must differ in length by at most
+one flip-flop, and no chain may end on the first stage of a synchronizer.
 
 ====================
 12 Timing Budgets

@@ -336,8 +336,12 @@ scan-check: $(FLOW_OUT)/6_final.scan.tsv
 # that matches nothing), on check_setup findings such as an unconstrained
 # endpoint, and on a supply net that check_power_grid finds open. The
 # floorplan check adds macro legality, supply pins, pin sides, halos,
-# orientations, layers, utilization and the scan swap.
-check-floorplan: $(FLOW_OUT)/3_gpl.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_OUT)/3_gpl.odb | tee $(FLOW_OUT)/3_gpl.check
+# orientations, layers, utilization, the scan swap and the chains. It reads
+# the stitched database, so that the chains exist: each is traced from
+# scan_in to scan_out, compared with the chain table, and held to its clock
+# (found from the clock pins), to balance and to its last flop.
+check-floorplan: $(FLOW_OUT)/3_stitch.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_OUT)/3_stitch.odb $(FLOW_OUT)/3_stitch.tsv \
+	  | tee $(FLOW_OUT)/3_stitch.check
 
 ci-flow: check-floorplan

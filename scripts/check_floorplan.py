@@ -29,6 +29,12 @@ PLAIN_FLOP = re.compile(r"^DFFHQN")
 SCAN_FLOP = re.compile(r"^SDFH")
 UTILIZATION_TOLERANCE = 2.0
 
+# Chains 0 to 14 on clk, chain 15 on pclk
+CHAIN_CLOCKS = ["clk"] * 15 + ["pclk"]
+ASYNC_RESETS = ("rst_n", "presetn")
+FIRST_STAGE = re.compile(r"meta_q_reg(\[\d+\])?$")
+PASS_THROUGH = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
+
 
 class Report:
     def __init__(self):
@@ -40,7 +46,81 @@ class Report:
             self.failed += 1
 
 
-def main(path):
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["chain", "position", "instance", "domain"]:
+            raise ValueError(f"{path} has the header {' '.join(header)}")
+        for line in handle:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            chains.setdefault(int(row["chain"]), []).append((int(row["position"]), row["instance"], row["domain"]))
+    return {chain: [(name, domain) for _, name, domain in sorted(rows)] for chain, rows in chains.items()}
+
+
+def driver(net):
+    return next((term for term in net.getITerms() if term.isOutputSignal()), None)
+
+
+def single_input(inst):
+    inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+    return inputs[0] if len(inputs) == 1 else None
+
+
+# Up a clock net through clock gates, buffers and inverters to its port
+def clock_port(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [term.getName() for term in net.getBTerms()]
+        if ports:
+            return ports[0]
+        term = driver(net)
+        if term is None:
+            return None
+        inst = term.getInst()
+        upstream = inst.findITerm("CLK") if inst.getMaster().getName().startswith("ICG") else single_input(inst)
+        net = upstream.getNet() if upstream is not None else None
+    return None
+
+
+# Port or flip-flop that feeds a net through buffers and inverters only
+def data_source(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [term.getName() for term in net.getBTerms()]
+        if ports:
+            return ports[0]
+        term = driver(net)
+        if term is None:
+            return None
+        inst = term.getInst()
+        if SCAN_FLOP.match(inst.getMaster().getName()):
+            return inst
+        upstream = single_input(inst)
+        net = upstream.getNet() if upstream is not None else None
+    return None
+
+
+# Scan inputs and scan outputs that a net reaches through buffers and inverters
+def scan_loads(net, depth=0):
+    found = [term.getName() for term in net.getBTerms() if term.getName().startswith("scan_out")]
+    for term in net.getITerms():
+        if not term.isInputSignal():
+            continue
+        inst = term.getInst()
+        master = inst.getMaster().getName()
+        if SCAN_FLOP.match(master) and term.getMTerm().getName() == "SI":
+            found.append(inst)
+        elif PASS_THROUGH.match(master) and depth < 64:
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found.extend(scan_loads(output.getNet(), depth + 1))
+    return found
+
+
+def main(path, chain_path):
     report = Report()
     settings = {}
     for key in ("FLOW_UTILIZATION", "FLOW_MACRO_HALO"):
@@ -259,11 +339,101 @@ def main(path):
     report.check("clock gate SE", bool(gates) and not held,
                  f"{len(gates)} clock gates, {len(held)} with SE tied or open")
 
+    # --------------------------------------------------------------------------
+    # Scan chains
+    # --------------------------------------------------------------------------
+
+    try:
+        planned = read_chains(chain_path)
+    except (OSError, ValueError, KeyError) as error:
+        report.check("scan chains", False, f"chain table not read: {error}")
+        return report
+
+    # Each chain traced from scan_in to scan_out in the database
+    ports = sorted(term.getName() for term in block.getBTerms() if term.getName().startswith(("scan_in", "scan_out")))
+    wanted = sorted([f"scan_in[{index}]" for index in range(len(CHAIN_CLOCKS))]
+                    + [f"scan_out[{index}]" for index in range(len(CHAIN_CLOCKS))])
+    problems = [] if ports == wanted else [f"scan ports are {len(ports)}, not {len(wanted)}"]
+    traced = {}
+    for index in range(len(CHAIN_CLOCKS)):
+        port = block.findBTerm(f"scan_in[{index}]")
+        net = port.getNet() if port is not None else None
+        chain = []
+        seen = set()
+        while net is not None:
+            loads = scan_loads(net)
+            if len(loads) != 1:
+                names = " ".join(load if isinstance(load, str) else load.getName() for load in loads[:3])
+                problems.append(f"chain {index} reaches {names or 'nothing'} after {len(chain)} flops")
+                break
+            if isinstance(loads[0], str):
+                if loads[0] != f"scan_out[{index}]":
+                    problems.append(f"chain {index} ends at {loads[0]}")
+                break
+            inst = loads[0]
+            if inst.getName() in seen:
+                problems.append(f"chain {index} loops at {inst.getName()}")
+                break
+            seen.add(inst.getName())
+            chain.append(inst)
+            net = inst.findITerm("QN").getNet()
+        traced[index] = chain
+
+    on_chain = [inst.getName() for chain in traced.values() for inst in chain]
+    off_chain = len({inst.getName() for inst in scan} - set(on_chain))
+    twice = len(on_chain) - len(set(on_chain))
+    if off_chain or twice:
+        problems.append(f"{off_chain} scan flip-flops on no chain, {twice} on two")
+    if sorted(planned) != list(range(len(CHAIN_CLOCKS))):
+        problems.append(f"chain table lists chains {' '.join(str(chain) for chain in sorted(planned))}")
+    differ = [str(index) for index, chain in traced.items()
+              if [inst.getName() for inst in chain] != [name for name, _ in planned.get(index, [])]]
+    if differ:
+        problems.append(f"chains {' '.join(differ)} differ from the chain table")
+    report.check("scan chains", not problems,
+                 "; ".join(problems[:5]) if problems else
+                 f"{len(traced)} chains traced from scan_in to scan_out as tabled, {len(on_chain)} flip-flops")
+
+    # Domain of every chained flop from its clock pin, not from the table
+    domains = {inst.getName(): clock_port(inst.findITerm("CLK").getNet()) for inst in scan}
+    problems = []
+    for index, chain in traced.items():
+        clocks = sorted({str(domains[inst.getName()]) for inst in chain})
+        if clocks != [CHAIN_CLOCKS[index]]:
+            problems.append(f"chain {index} on {' and '.join(clocks) or 'no clock'}, not {CHAIN_CLOCKS[index]}")
+    mislabelled = [name for rows in planned.values() for name, domain in rows
+                   if name in domains and domains[name] != domain]
+    if mislabelled:
+        problems.append(f"{len(mislabelled)} flops tabled on the wrong clock, e.g. {mislabelled[0]}")
+    report.check("chain domains", not problems,
+                 "; ".join(problems[:5]) if problems else "chains 0 to 14 on clk only, chain 15 on pclk only")
+
+    lengths = [len(traced[index]) for index, clock in enumerate(CHAIN_CLOCKS) if clock == "clk"]
+    report.check("chain balance", bool(lengths) and min(lengths) > 0 and max(lengths) - min(lengths) <= 1,
+                 f"clk chains {min(lengths)} to {max(lengths)} flops long, pclk chain {len(traced[15])}")
+
+    # A first stage is the first flop of a synchronizer wrapper, or any flop
+    # that samples an asynchronous reset pin or a flop of the other clock
+    def first_stage(inst):
+        source = data_source(inst.findITerm("D").getNet())
+        if FIRST_STAGE.search(inst.getName()):
+            return True
+        if isinstance(source, str):
+            return source in ASYNC_RESETS
+        return source is not None and domains.get(source.getName()) != domains[inst.getName()]
+
+    firsts = sum(first_stage(inst) for inst in scan)
+    ending = [f"chain {index} on {chain[-1].getName()}" for index, chain in traced.items()
+              if chain and first_stage(chain[-1])]
+    report.check("chain ends", firsts > 0 and not ending,
+                 "; ".join(ending[:5]) if ending else
+                 f"no chain ends on one of the {firsts} synchronizer first stages")
+
     return report
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        sys.exit("usage: openroad -python check_floorplan.py PLACED.odb")
-    result = main(sys.argv[1])
+    if len(sys.argv) != 3:
+        sys.exit("usage: openroad -python check_floorplan.py STITCHED.odb CHAINS.tsv")
+    result = main(sys.argv[1], sys.argv[2])
     sys.exit(1 if result.failed else 0)

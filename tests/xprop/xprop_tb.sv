@@ -12,6 +12,7 @@ module xprop_tb;
   localparam int RESET_CYCLES  = 40;
   localparam int SETTLE_CYCLES = 4;
   localparam int IDLE_CYCLES   = 2000;
+  localparam int REPORT_LIMIT  = 20;
 
   // ===========================================================================
   // Design under test
@@ -174,17 +175,40 @@ module xprop_tb;
 
   task automatic report_unknown(input string name, input logic value);
     failures++;
-    if (failures <= 20) begin
+    if (failures <= REPORT_LIMIT) begin
       $display("XPROP unknown %s = %b at %0t ps", name, value, $time);
     end
   endtask
 
   task automatic report_active(input string name);
     failures++;
-    if (failures <= 20) begin
+    if (failures <= REPORT_LIMIT) begin
       $display("XPROP %s is not 0 in reset at %0t ps", name, $time);
     end
   endtask
+
+  // Flip-flops, clock-gate latches and SRAM outputs must start unknown, so at
+  // least one control output is unknown before the first clock edge. Icarus
+  // gives $isunknown of a concatenation as 1 even when every bit is known, so
+  // the reduction is used instead.
+  initial begin
+    #(CLK_HALF - 1);
+    if ((^{desc_ready, res_valid, res_last, axi_arvalid, axi_rready,
+           apb_pready, apb_pslverr, irq}) !== 1'bx) begin
+      failures++;
+      $display("XPROP every control output is known before the first clock edge");
+    end
+  end
+
+  // A failing run stops once the report is full, because a netlist left
+  // unknown simulates about ten times slower
+  always @(failures) begin
+    if (failures >= REPORT_LIMIT) begin
+      $display("XPROP FAIL: %0d unknown or active control outputs by %0t ps, run stopped",
+               failures, $time);
+      $finish;
+    end
+  end
 
   always @(posedge clk) begin
     if (check_core) begin
