@@ -441,3 +441,61 @@ in the flow yet.
        draws covered 195 distinct windows of 442. The release run is to
        repeat this.
      - r22L
+
+==================================
+4 Findings after Release 1.2 Work
+==================================
+
+The scheduler's reaction to CTRL.ENABLE, the project's own checks and the
+interface specification were read against the RTL. The findings below give
+the case, its severity, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 35 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - CTRL.ENABLE cleared with a group open and no further beats: the
+       parser reacted only to the rise of ENABLE, so the group was never
+       closed, a diverted job was never served and BUSY stayed 1, and every
+       configuration write was refused. Cleared and set again with accepted
+       beats still in the input buffer, the block realigned on those beats.
+     - high
+     - The parser holds a stop request from the clear until its input
+       buffer is empty, keeps desc_ready low meanwhile, then closes an open
+       group as on a format error without DESC_ERROR, drops a partial query
+       and leaves the input unaligned (interface specification, section
+       2.3). RTL change after the freeze; the layout was run again (r23).
+     - das_stop_tb: stop_open, stop_waiting, stop_sweep; r23
+   * - E2
+     - The four-state reset check elaborated the RTL only, so scan
+       multiplexers, split clock-gate copies, tie cells and repair buffers
+       never had a four-state run.
+     - medium
+     - make xprop-final runs the same bench on the final netlist with the
+       kit's cell and SRAM models, from an unknown start, and make signoff
+       calls it. Seen to fail with the irq flop's D held unknown.
+     - xprop-final, r23
+   * - E3
+     - CI's floorplan check ran on the global-placement database, before
+       stitching, so a chain crossing domains or an empty chain 15 passed CI.
+     - medium
+     - check-floorplan reads the stitched database and its chain table and
+       holds the chains to the rules of the specification, section 10.
+       Seen to fail on three rewired copies.
+     - check-floorplan
+   * - E4
+     - The interface specification left open what a count-0 group header
+       opens, when DESC_ERROR is set, how the feature address overflows and
+       at which edge res_last and irq clear; the specification said a
+       saturated point's refill window lies wholly outside the map.
+     - low
+     - The documents now state the RTL's behaviour: no group, two cycles
+       after the beat is read, modulo 2^40, the third edge, and the four
+       corners outside the map.
+     - documents only

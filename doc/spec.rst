@@ -909,15 +909,35 @@ reset_apb    presetn alone in mid-traffic and mid-access, access in the first pc
 apb          register map, reset values, refusals, PSLVERR, pstrb, W1C, counters, irq
 ============ ============================================================================
 
-The sign-off bench runs the design as configured. The make target bench-lanes
-runs the whole testbench at LANES = 2 and 8. make model runs the protocol models
-of section 14 outside CI.
+A further bench (tb/das_stop_tb.sv) clears and sets ENABLE against the rules
+of the interface specification, section 2.3. Its cases come from the reference
+model (model/gen_stop_cases.py writes tests/cases/stop_*), and after each clear
+it checks that BUSY falls within 4,000 cycles without DESC_ERROR, that a
+configuration write is performed, and every result beat and burst of the groups
+that follow.
+
+============= ==========================================================================
+Run           Coverage
+============= ==========================================================================
+stop_open     ENABLE cleared with a group open and a diverted job waiting, 244 cycles
+              after the last beat and again during the pass; the group is closed, the
+              job is served and its results follow
+stop_waiting  ENABLE cleared and set again while two accepted beats wait in the input
+              buffer; the group they open is closed, and the input realigns after them
+stop_sweep    ENABLE cleared at each of eleven beats around the last beat of a group
+============= ==========================================================================
+
+The sign-off bench runs the design as configured, and the further bench counts
+for coverage and mutants. The make target bench-lanes runs both benches at
+LANES = 4 and 8 (BENCH_LANES). make model runs the protocol models of section 14
+outside CI.
 
 Sign-off also runs the testbench on the netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing in both modes at SS and FF with
 extracted parasitics, the power grid, static IR drop, DRC and LVS. The project's
-own scripts cover the rest: a four-state simulation (Icarus) in which no control
-output is unknown after reset, the scan shift simulation, the floorplan check
+own scripts cover the rest: a four-state simulation (Icarus) of the RTL and of
+the final netlist in which no control output is unknown after reset, the scan
+shift simulation, the floorplan check
 and the targets that sign-off does not measure. Figures that rest on the
 typical-only fakeram views (SRAM timing, SRAM power, IR drop) are estimates.
 Results of each run are recorded in runs/.

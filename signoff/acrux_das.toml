@@ -90,6 +90,15 @@ names  = ["apb_penable", "axi_rid", "axi_rresp[0]"]
 reason = "the bridge takes a transfer in its setup phase; one AXI ID returns data in order; rresp[1] alone marks SLVERR and DECERR"
 
 # ------------------------------------------------------------------------------
+# Further bench
+# ------------------------------------------------------------------------------
+
+[[extra_bench]]                       # ENABLE cleared with a group open, with beats waiting, and at each beat around a group's end
+top      = "das_stop_tb"
+files    = ["tb/das_tb_pkg.sv", "tb/das_axi_mem.sv", "tb/das_stop_tb.sv"]
+plusargs = ["+test=stop_open", "+test=stop_open +clear_after=700", "+test=stop_waiting", "+test=stop_sweep"]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
