@@ -7,7 +7,7 @@ PYTHON       ?= python3
 SIGNOFF_CFG  := signoff/acrux_das.toml
 FLOW_THREADS ?= 4
 
-.PHONY: all ci test-model xprop xprop-final signoff-function signoff-early signoff check-tools
+.PHONY: all ci test-model xprop xprop-final weight-lsb signoff-function signoff-early signoff check-tools
 
 all: place
 
@@ -53,6 +53,11 @@ XPROP_NETLIST ?= $(FLOW_OUT)/6_final.v
 
 xprop-final:
 	XPROP_OUT=$(FLOW_OUT)/xprop_final bash scripts/xprop_check.sh --netlist $(XPROP_NETLIST)
+
+# Mutant 21 of the sign-off's draw changes its gate only when a weight's
+# significand bit 0 is set, which this proof excludes
+weight-lsb:
+	bash scripts/weight_lsb_check.sh
 
 # Every tool is checked before the first stage, then the stages and views
 # are built; the command and the project's own scripts all run, and any

@@ -22,11 +22,13 @@ clocks and resets. The behaviour at the ports and the registers are given in
 the Acrux-DAS Interface Specification, and the function in the Acrux-DAS
 Specification.
 
-Each figure below names the run that gave it. The datasheet was first
-written from r15; the clock insertion, the power, the views and section 13
-give r19, the run of record (r18's routed database after the ECO stage).
-The outline, the pins and the power grid are the same in r15, r18 and r19.
-Section 13 gives the sign-off's verdict on r19.
+Each figure below names the run that gave it, and every figure is that of
+r23, the run of record. Run r23 is the RTL with the scheduler change of the
+Acrux-DAS Interface Specification, section 2.3 (the scheduler acts on
+CTRL.ENABLE being cleared), built with the flow of r22L from an empty build
+folder. The outline, the pins and the power grid have not changed since r15,
+and the LEF abstract of r23 equals that of r19 byte for byte. Section 13
+gives the sign-off's verdict on r23.
 
 The block contains nine SRAM macros of the ASAP7 platform, eight
 fakeram_256x128 and one fakeram_256x64. They are abstract models with a LEF
@@ -42,12 +44,12 @@ The outline is a rectangle, long east to west. Its figures are given below.
 =============================== ============================== =====
 Item                            Value                          Run
 =============================== ============================== =====
-Outline (die)                   254.772 x 160.920 um           r15
-Area                            40,997.9 um2                   r15
-Core, inset from every edge     2.160 um                       r15
-Site columns, row pairs         4,718 columns of 0.054 um,     r15
+Outline (die)                   254.772 x 160.920 um           r23
+Area                            40,997.9 um2                   r23
+Core, inset from every edge     2.160 um                       r23
+Site columns, row pairs         4,718 columns of 0.054 um,     r23
                                 298 pairs of 0.540 um
-Routing layers used inside      M2 to M7 signals, M1 to M9     r15
+Routing layers used inside      M2 to M7 signals, M1 to M9     r23
                                 supply
 =============================== ============================== =====
 
@@ -93,8 +95,8 @@ obstructs M1 to M8 over the outline.
 3 Pins
 =========
 
-The 671 signal pins sit on the four edges, read from the routed database of
-r15 as listed below. Positions are pin centres along the edge, measured from
+The 671 signal pins sit on the four edges, read from the LEF abstract of
+r23 as listed below. Positions are pin centres along the edge, measured from
 the outline's south-west corner in R0.
 
 ====== ====== ===== ==================== =====================================================
@@ -146,16 +148,16 @@ limit is shared as given below.
 ============================== ======= ========= ================================ =====
 Part                           Share   At 0.63 V Measured                         Run
 ============================== ======= ========= ================================ =====
-Block, M9 pins to any cell     1.0%    6.3 mV    0.83% on VDD (5.24 mV),          r15
-                                                 0.71% on VSS (4.45 mV)
+Block, M9 pins to any cell     1.0%    6.3 mV    0.86% on VDD (5.40 mV),          r23
+                                                 0.73% on VSS (4.60 mV)
 SoC grid, supply to the        2.0%    12.6 mV   not part of the block
 block's M9 pins, worst strap
 Total                          3.0%    18.9 mV
 ============================== ======= ========= ================================ =====
 
-The block's analysis drew 64.9 mW at SS, that is 103 mA per copy at 0.63 V
-(r15). This is the workload's average power with each SRAM at its modelled
-power plus the allowance of 3.5 mW per SRAM that the Acrux-DAS
+The block's analysis drew 61.6 mW at SS, that is 97.8 mA per copy at
+0.63 V (r23). This is the workload's average power with each SRAM at its
+modelled power plus the allowance of 3.5 mW per SRAM that the Acrux-DAS
 Specification, section 9, sets for the drop.
 
 ==========
@@ -165,38 +167,35 @@ Specification, section 9, sets for the drop.
 clk and pclk are asynchronous to each other, and the block has no clock
 generator or divider of its own. The insertion delay from each clock pin to
 the registers is given below, as the mean over the registers of the midpoint
-of early and late arrival, from the sign-offs of r15, r18 and r19.
+of early and late arrival, from the sign-off of r23.
 
 ======= =========== =========== =========== =====
 Clock   SS          TT          FF          Run
 ======= =========== =========== =========== =====
-clk     454.5 ps    339.4 ps    274.1 ps    r15
-pclk    183.4 ps    130.8 ps    101.7 ps    r15
-clk     469.0 ps    347.6 ps    278.7 ps    r18
-pclk    177.3 ps    126.8 ps    99.3 ps     r18
-clk     468.8 ps    347.4 ps    278.6 ps    r19
-pclk    177.3 ps    126.8 ps    99.3 ps     r19
+clk     328.2 ps    250.0 ps    205.5 ps    r23
+pclk    141.4 ps    100.1 ps    78.1 ps     r23
 ======= =========== =========== =========== =====
 
 The SoC balances each clock pin as one sink with this insertion delay. The
-port budgets of section 6 count from the same mean arrival, and the 895 clk
-port registers lie within 46.9 ps of it (38.5 ps at SS and 38.1 ps at FF,
-r15; 41.2 ps at SS, 36.4 ps at TT and 43.0 ps at FF, r19). The spread over all registers, from the flow's final clock report of
-r15, is listed below.
+port budgets of section 6 count from the same mean arrival, and the 897 clk
+port registers lie within 46.9 ps of it (44.6 ps at SS, 30.9 ps at TT and
+22.3 ps at FF, r23). The spread over all registers, from the flow's final
+clock report of r23, is listed below.
 
 ======= ======= ================ =================== =====
 Clock   Corner  Registers        Port registers      Run
 ======= ======= ================ =================== =====
-clk     SS      387.3 to 521.3   419.0 to 493.0 ps   r15
-clk     FF      233.8 to 314.7   244.0 to 302.5 ps   r15
-pclk    SS      175.8 to 190.8   175.8 to 190.8 ps   r15
-pclk    FF      94.9 to 103.2    94.9 to 103.2 ps    r15
+clk     SS      298.3 to 381.6   309.3 to 372.9 ps   r23
+clk     FF      182.3 to 230.8   192.1 to 227.8 ps   r23
+pclk    SS      136.9 to 150.4   136.9 to 150.4 ps   r23
+pclk    FF      75.2 to 83.2     75.2 to 83.2 ps     r23
 ======= ======= ================ =================== =====
 
-The flow's report gives a mean of 265.7 ps for clk at FF against the
-sign-off's 274.1 ps, and the SoC takes the sign-off's figure. The block's
-timing assumes 28 ps of setup and 8 ps of hold uncertainty on both clocks,
-and the clock jitter at the pins must fit within it.
+The flow's report gives the same means as the sign-off (328.2 ps for clk
+at SS and 205.5 ps at FF). Where the two differ, the SoC takes the
+sign-off's figure. The block's timing assumes 28 ps of setup and 8 ps of
+hold uncertainty on both clocks, and the clock jitter at the pins must fit
+within it.
 
 ============================
 6 Port Budgets and Loads
@@ -231,19 +230,21 @@ In the shift mode every port has 5,000 ps on its clock.
 Every other input is registered next to its pin and every other output comes
 from a register next to its pin. The block's timing assumes the drivers and
 loads below. The input capacitance is the pin and wire load on the SoC's
-driver, from the extracted wires of r15 at SS.
+driver, from the extracted wires of r23 at SS. The Liberty models of
+section 12 carry the same figures.
 
-================= ================== ============ ==================== =====
-Ports             Driver assumed     Load assumed Input capacitance    Run
-================= ================== ============ ==================== =====
-axi\_             BUFx2_ASAP7_75t_R  5 fF         at most 1.2 fF       r15
-desc\_            BUFx2_ASAP7_75t_R  10 fF        at most 1.0 fF       r15
-res\_             BUFx2_ASAP7_75t_R  10 fF        0.7 fF (res_ready)   r15
-apb\_, irq        BUFx2_ASAP7_75t_R  10 fF        at most 1.3 fF       r15
-scan\_, test_mode BUFx2_ASAP7_75t_R  10 fF        at most 1.3 fF       r15
-clk, pclk         BUFx2_ASAP7_75t_R  none         2.7 fF, 12.9 fF      r15
-rst_n, presetn    BUFx2_ASAP7_75t_R  none         0.9 fF, 0.7 fF       r15
-================= ================== ============ ==================== =====
+================= ================== ============ ===================== =====
+Ports             Driver assumed     Load assumed Input capacitance     Run
+================= ================== ============ ===================== =====
+axi\_             BUFx2_ASAP7_75t_R  5 fF         at most 1.2 fF        r23
+desc\_            BUFx2_ASAP7_75t_R  10 fF        at most 0.9 fF        r23
+res\_             BUFx2_ASAP7_75t_R  10 fF        0.8 fF (res_ready)    r23
+apb\_, irq        BUFx2_ASAP7_75t_R  10 fF        at most 1.0 fF        r23
+scan\_, test_mode BUFx2_ASAP7_75t_R  10 fF        3.1 fF (scan_en),     r23
+                                                  others at most 0.8 fF
+clk, pclk         BUFx2_ASAP7_75t_R  none         2.8 fF, 10.8 fF       r23
+rst_n, presetn    BUFx2_ASAP7_75t_R  none         0.7 fF, 0.7 fF        r23
+================= ================== ============ ===================== =====
 
 =========
 7 Resets
@@ -283,17 +284,17 @@ from their pins.
 
 The block has full scan with one chain set per clock domain, so no chain
 crosses between clk and pclk. The chains, as traced in the final database of
-r15, are listed below.
+r23, are listed below.
 
 ========= ======= ============= ========== =====
 Chains    Clock   Length        Inverting  Run
 ========= ======= ============= ========== =====
-0 to 11   clk     731 each      yes        r15
-12 to 14  clk     730 each      no         r15
-15        pclk    96            no         r15
+0 to 13   clk     730 each      no         r23
+14        clk     729           yes        r23
+15        pclk    96            no         r23
 ========= ======= ============= ========== =====
 
-Chain n runs from scan_in[n] to scan_out[n]. The chains hold 11,058 scan
+Chain n runs from scan_in[n] to scan_out[n]. The chains hold 11,045 scan
 flip-flops, and an inverting chain returns the complement of the bit shifted
 in. The SRAMs are not on a chain.
 
@@ -313,7 +314,7 @@ clk, pclk      938 ps,      10 ns each
 The SoC ties scan_en and test_mode to 0 in mission mode, since the
 functional timing takes them as constants. Only the functional and the shift
 modes are timed. A shift through all sixteen chains passed on the final
-netlist of r15.
+netlist of r23.
 
 =====================
 9 AXI Read Master
@@ -374,32 +375,31 @@ and no clock stop is needed to meet the idle limit of section 11.
 11 Power
 ===========
 
-Power is taken at SS (0.63 V, 100 C) on the extracted wires of r19 with the
+Power is taken at SS (0.63 V, 100 C) on the extracted wires of r23 with the
 activity of the workload run of the testbench on the final netlist. Full load
 is the sustained window of that run (6,347.9 to 17,153.7 ns) and idle its
 quiet tail (17,789.1 to 19,889.8 ns), in which clk runs and no port offers a
 transfer. The table below was written by ``make power-report`` with the
-final database and extraction of r19 (``POWER_SPEF=build/flow/6_final.spef``;
-r18 gave 43.466 and 5.534 mW).
+final database of r23 and the sign-off's SS extraction
+(``POWER_SPEF=build/signoff/acrux_das/parasitics/SS.spef``).
 
 ================================== ========== ========== =====
 Part                               Full load  Idle       Run
 ================================== ========== ========== =====
-Standard cells, internal           17.862 mW  2.437 mW   r19
-Standard cells, switching          11.373 mW  0.947 mW   r19
-Standard cells, leakage            0.756 mW   0.993 mW   r19
-Standard cells                     29.991 mW  4.378 mW   r19
-SRAM macros (9), internal          12.287 mW  0.000 mW   r19
-SRAM macros (9), switching         0.029 mW   0.000 mW   r19
-SRAM macros (9), leakage           1.160 mW   1.160 mW   r19
-SRAM macros (9)                    13.476 mW  1.160 mW   r19
-Block                              43.467 mW  5.538 mW   r19
+Standard cells, internal           14.368 mW  1.844 mW   r23
+Standard cells, switching          10.911 mW  0.866 mW   r23
+Standard cells, leakage            0.309 mW   0.460 mW   r23
+Standard cells                     25.587 mW  3.170 mW   r23
+SRAM macros (9), internal          12.287 mW  0.000 mW   r23
+SRAM macros (9), switching         0.027 mW   0.000 mW   r23
+SRAM macros (9), leakage           1.160 mW   1.160 mW   r23
+SRAM macros (9)                    13.474 mW  1.160 mW   r23
+Block                              39.062 mW  4.330 mW   r23
 ================================== ========== ========== =====
 
-Idle standard-cell power is 14.60% of full load, within the specification's
-15% (r19; 14.58% in r18, 14.22% in r15, before the scan-enable tree). Of the SRAM power at
-full load, the eight feature SRAMs draw 13.020 mW and the list SRAM
-0.456 mW.
+Idle standard-cell power is 12.39% of full load, within the specification's
+15% (r23). Of the SRAM power at full load, the eight feature SRAMs draw
+13.020 mW and the list SRAM 0.454 mW.
 
 The SRAM rows are estimates. The fakeram Liberty is characterized at 0.7 V
 and 25 C only and is read unscaled at SS. It charges a fixed energy per clock
@@ -407,7 +407,7 @@ edge (1.345 pJ) and per pin toggle (0.013 pJ), whatever the slew or load, and
 a fixed leakage of 128.9 uW per macro, which makes up the whole idle SRAM
 figure, since every SRAM clock is gated when idle.
 
-The sign-off's power figure was 64.9 mW at SS in r15. It is the average over
+The sign-off's power figure is 61.6 mW at SS in r23. It is the average over
 the whole workload run, reset and idle tail included, with the 3.5 mW
 allowance added to each SRAM, and it is the figure behind the drop of
 section 4.
@@ -416,9 +416,10 @@ section 4.
 12 Hand-off Views
 =================
 
-The views are built from the final database (r19; first from r15) by
-``make views`` into build/flow/views. The LEF abstract and the two Liberty models are also kept
-in the views folder of the project. The views are listed below.
+The views are built from the final database of r23 by ``make views`` into
+build/flow/views. The LEF abstract and the four Liberty models are also kept
+in the views folder of the project, and the sign-off of r23 held them equal
+to the ones built. The views are listed below.
 
 ====================== ========================== ===================================
 View                   File                       Contents
@@ -429,6 +430,9 @@ Abstract               acrux_das.lef              outline, signal pins on their 
 Timing, slow           acrux_das_ss.lib           functional mode at SS, extracted
                                                   wires, propagated clocks
 Timing, fast           acrux_das_ff.lib           functional mode at FF, alike
+Timing, early          acrux_das_ss_early.lib,    as the two above, with the early
+                       acrux_das_ff_early.lib     clock-to-output tables, for min
+                                                  analysis
 Layout                 acrux_das.gds              routed block, SRAMs as empty cells
 Netlist                acrux_das.v                without physical-only cells
 Netlist, physical      acrux_das.phys.v           with fill, tap and decap cells
@@ -446,21 +450,56 @@ section 6.
 13 Open Items
 ================
 
-The sign-off of r19 passed (SIGNOFF PASS, 29 checks passed, five not
-applicable), and nothing stands in its open-item list. The items below are
-what that run's notes and the datasheet leave as estimates or unshown.
+The sign-off of r23 passed. Its last line reads::
+
+   SIGNOFF PASS acrux_das: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Nothing stands in its open-item list. The checks that had nothing to judge
+are listed below with the sign-off's reasons.
+
+============ ==================================================================
+Check        Reason given
+============ ==================================================================
+frozen       the configuration freezes nothing
+antenna      the kit has no antenna rules
+levels       no macro is a hardened block with a GDS and no netlist
+faults       no fault is listed for this run
+record       the run was made with --record, so its 20 figures were written,
+             not compared
+============ ==================================================================
+
+The project's own checks on r23 passed, as listed below.
+
+========================== ======================== ====================================
+Check                      Target                   Result
+========================== ======================== ====================================
+Four-state reset, RTL      ``make xprop``           2,809 clk and 260 pclk edges, no
+                                                    unknown control output
+Four-state reset, final    ``make xprop-final``     2,809 clk and 260 pclk edges, no
+netlist                                             unknown control output
+Scan shift                 ``make scan-check``      16 chains, 200 bits each, 930 shift
+                                                    cycles
+Views against the block    ``make views-compare``   every port figure within 5.0 ps at
+                                                    SS and FF, largest difference
+                                                    3.4 ps (axi_araddr[35] at SS)
+Idle power                 ``make idle-power``,     12.39% of full load, limit 15%
+                           sign-off's SS extraction
+========================== ======================== ====================================
+
+The items below are what the sign-off's notes and the datasheet leave as
+estimates or unshown.
 
 ============================== ===================================================== =====
 Item                           Figure or reason                                      Run
 ============================== ===================================================== =====
-SRAM timing, power and drop    estimates: the fakeram views are typical only and     r19
+SRAM timing, power and drop    estimates: the fakeram views are typical only and     r23
                                have no layout
-Rule deck                      ran on 89 of the die's 442 windows (the sign-off's    r19
-                               sampling); 0 markers there
-RTL comparison                 scan_en and test_mode held at 0; 13 of 34,981         r19
-                               compare points rest on random runs
-Clean rebuild                  a clean clone of the same flow passed the whole       r19c
-                               sign-off with these views equal byte for byte; its
-                               databases differ from r19's after placement
-Shift-mode timing model        none; the scan ports follow the budget of section 6   r19
+Rule deck                      ran on 89 of the die's 442 windows (the sign-off's    r23
+                               sampling); 0 judged markers there, and 56,944
+                               markers in 16 rules that stock blocks also break
+                               are not judged
+RTL comparison                 scan_en and test_mode held at 0; 13 of 34,981         r23
+                               compare points rest on 64 random runs of 20,000
+                               cycles
+Shift-mode timing model        none; the scan ports follow the budget of section 6   r23
 ============================== ===================================================== =====

@@ -59,7 +59,7 @@ record     runs/signoff.csv holds no recorded figures yet.
 ========== ===================================================================
 
 The project's own scripts on the same database and the sign-off's SS
-extraction::
+extraction (the four-state check, XPROP, ran on the RTL only)::
 
    XPROP PASS: 2809 clk and 260 pclk edges checked, no unknown control output
    SCAN PASS: 16 chains, 200 bits each, 931 shift cycles

@@ -95,7 +95,8 @@ BUFx4 branch-alignment buffers of free-clock register groups. These need a
 repair on the extracted wires, which is the ECO stage's job; it was not run
 on this database in this session.
 
-The project's own scripts on this database::
+The project's own scripts on this database (the four-state check, XPROP,
+ran on the RTL only)::
 
    XPROP PASS: 2809 clk and 260 pclk edges checked, no unknown control output
    SCAN PASS: 16 chains, 200 bits each, 931 shift cycles

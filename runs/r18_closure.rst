@@ -167,7 +167,8 @@ brought one of the two inside and moved a third register out at FF; it
 was not taken into the flow.
 
 Own checks on the same database: scan shift PASS (16 chains, 200 bits each,
-930 shift cycles), four-state reset PASS, idle power 14.58% at SS (r15:
+930 shift cycles), four-state reset PASS (on the RTL only; the check did not
+then run on a netlist), idle power 14.58% at SS (r15:
 14.22%, limit 15%), make views and make views-compare PASS (every port
 figure within 5 ps at SS and FF).
 

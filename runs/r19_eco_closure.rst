@@ -210,8 +210,9 @@ die's 442 windows; the RTL comparison holds scan_en and test_mode at 0 and
 13 of 34,981 compare points rest on 64 random runs; paths through the
 SRAMs and their power are estimates, since their views are typical only.
 
-Own checks on the same database: four-state reset PASS (2,809 clk and 260
-pclk edges), scan shift PASS (16 chains, 200 bits each, 930 shift cycles),
+Own checks: four-state reset PASS (2,809 clk and 260 pclk edges; on the
+RTL only, as the check did not then run on a netlist), and on the same
+database scan shift PASS (16 chains, 200 bits each, 930 shift cycles),
 make power-report on the final stage's SPEF (43.467 mW full load, 5.538 mW
 idle, idle standard-cell power 14.60%), make views-compare PASS.
 

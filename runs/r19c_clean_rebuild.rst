@@ -76,7 +76,8 @@ Static drop                            0.81%         0.81%
 Rule deck                              0 markers     0 markers
 ====================================== ============= =============
 
-The project's own checks in the same clone, as the recipe runs them::
+The project's own checks in the same clone, as the recipe runs them (the
+four-state check, XPROP, ran on the RTL only)::
 
    XPROP PASS: 2809 clk and 260 pclk edges checked, no unknown control output
    SCAN PASS: 16 chains, 200 bits each, 930 shift cycles
@@ -92,7 +93,7 @@ The same folder was then moved to commit dd2dde0, whose flow, constraints
 and sign-off configuration equal d255966's (it adds make repeat-check and
 documents), with the locked limits now beside it, and plain ``make signoff``
 was run. No stage ran again, since every stage stamp was equal; the recipe
-ran the sign-off and the project's checks::
+ran the sign-off and the project's checks (XPROP on the RTL only)::
 
    SIGNOFF PASS acrux_das: 30 passed; not applicable: frozen, antenna, levels, faults
    XPROP PASS: 2809 clk and 260 pclk edges checked, no unknown control output

@@ -195,8 +195,9 @@ Its figures: setup +6.1, +118.9 and +178.6 ps at SS, TT and FF; hold
 +25.7, +19.5 and +11.9 ps; clk insertion 324.7, 245.7 and 200.9 ps; port
 skew 34.3 ps; clock-pin slew 59.3 ps at TT; drop 0.88%; 61.4 mW over the
 whole workload run. The project's own checks passed on r22L: idle power
-(12.47% on the sign-off's SS parasitics), scan shift (16 chains), the
-four-state reset check and make views-compare (within 5 ps).
+(12.47% on the sign-off's SS parasitics), scan shift (16 chains) and make
+views-compare (within 5 ps), and the four-state reset check passed on the
+RTL (it did not then run on a netlist).
 
 The rule deck ran again on r22L with seeds 2 and 3, each in its own output
 folder (``signoff run --only drc --seed N``)::

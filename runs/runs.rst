@@ -47,6 +47,9 @@ r22  8f20ec7   clock tree     -30.3    -0.32     -20.8    \-        \-        \-
 r22  8f20ec7   global route   +9.3     0.0       +4.2     0         \-        \-
 r22  eccdef1   final stage    +8.5     0.0       +6.6     0         0         10,852
 r22L 682818c   sign-off       +6.1     0.0       +11.9    0         0 / 0     10,852
+r23  9ea7017   global route   +10.1    0.0       +6.8     0         \-        \-
+r23  9ea7017   final stage    +6.1     0.0       +9.4     0         0         10,868
+r23  af9d0e0   sign-off       +3.5     0.0       +9.4     0         0 / 0     10,868
 ==== ========= ============== ======== ========= ======== ========= ========= ================
 
 The records are r01_lanes.rst (cell count and the choice of LANES),
@@ -76,7 +79,9 @@ off again) and r20_repeatable_flow.rst (the place and tree stages without
 their mirroring step: repeated byte for byte, but the ECO stopped; not
 taken) and r21_power_breakdown.rst (release 1.1's flow rebuilt to global
 route, and its power split by part) and r22_split_gate_tree.rst (the tree
-with split gates and shared alignment, and the flow without mirroring).
+with split gates and shared alignment, and the flow without mirroring) and
+r23_enable_stop.rst (the scheduler's stop on ENABLE cleared, laid out by a
+new run of the whole flow from a clean clone).
 The r19 rows start from r18's routed database; r19c is the same flow
 built from a clean clone; r20's second row gives the routed database before
 the ECO, which stopped. r19a and r19b are ECO
@@ -87,7 +92,7 @@ For r13 the DRC column gives the router's violations and then the rule
 deck's markers.
 The hold column gives the worst of SS and FF where both were timed.
 
-runs/signoff.csv holds the main figures of the sign-off run of r22L (r19's
-are in tag v1.1). It is written by ``signoff run signoff/acrux_das.toml
+runs/signoff.csv holds the main figures of the sign-off run of r23 (r19's
+are in tag v1.1, r22L's in commit 418f03e). It is written by ``signoff run signoff/acrux_das.toml
 --record`` and is not edited by hand; the sign-off's record check compares
 each later run with it.
