@@ -342,8 +342,9 @@ in the flow yet.
      - ``make signoff`` now runs scripts/check_tools.sh before its first
        stage, which names every missing tool and stops. Seen to fail with a
        PATH that lacks yosys, openroad and signoff. The databases' divergence
-       is I13 and P7, open.
-     - check-tools; open for the rebuild
+       is I13 and P7; r23 was built by make from a clean clone and signed
+       off.
+     - check-tools, r23
    * - P1
      - clk reaches its registers 468.8 ps after the pin at SS, half the period.
        Every gated group is delayed to the latest group's mean by a chain
@@ -427,10 +428,10 @@ in the flow yet.
        split-gate tree of P1 was built on the placement without it, and its
        latest group is a lane copy at 367.9 ps, no branch out of line. make
        repeat-check passed on r22's 3_place, 4_cts, 5_1_grt, 5_route (eight
-       threads) and 5_eco, and on r22L's 5_leak and 6_final. A clean-checkout build of this flow has not been
-       run, so the committed views are not yet shown to be what such a
-       build makes.
-     - r22, repeat-check
+       threads) and 5_eco, on r22L's 5_leak and 6_final, and on r23's
+       3_place, 4_cts and 5_1_grt. r23 was built by make from a clean
+       clone, and the committed views are its own.
+     - r22, r23, repeat-check
    * - P8
      - The rule deck ran on 89 of the die's 442 windows in one run.
      - low

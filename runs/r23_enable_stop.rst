@@ -154,6 +154,20 @@ The project's own checks on r23's build passed::
    VIEWS PASS: every port figure within 5.0 ps at SS and FF                         (make views-compare)
    POWER busy 25.5874 mW, idle 3.1697 mW, ratio 12.39% (limit 15%)                  (make idle-power, sign-off SS SPEF)
 
+The clone was then moved to commit 210ea1a, which changed no stage input,
+and plain ``make signoff`` ran with an empty HOME. No stage ran again; the
+recipe's tool check, sign-off and own checks printed::
+
+   TOOLS PASS: 18 commands, the ASAP7 platform and read_slang found
+   SIGNOFF PASS acrux_das: 30 passed; not applicable: frozen, antenna, levels, faults
+   XPROP PASS: 2809 clk and 260 pclk edges checked, no unknown control output
+   XPROP PASS: 2809 clk and 260 pclk edges checked, no unknown control output
+   SCAN PASS: 16 chains, 200 bits each, 930 shift cycles
+   POWER busy 25.5874 mW, idle 3.1697 mW, ratio 12.39% (limit 15%)
+
+and make exited 0. Its record check compared all 22 figures with the
+runs/signoff.csv that the --record run had written.
+
 Before this run, the four-state reset check had elaborated the RTL only.
 The records of r19 and r22 that report it on their databases ran it on
 the RTL, not on those databases' netlists. make xprop-final is its first

@@ -18,7 +18,12 @@ signoff/acrux_das.toml --record` on that build ended
 `SIGNOFF PASS acrux_das: 29 passed; not applicable: frozen, antenna, levels, faults, record` and wrote runs/signoff.csv. The project's own checks pass on the
 same build: the four-state reset check on the RTL and on the final netlist,
 the scan shift through all sixteen chains, idle power (12.39%) and make
-views-compare. The record is runs/r23_enable_stop.rst. The figures below are
+views-compare. The same clone, moved to commit 210ea1a (no stage input
+changed, so no stage ran again), then ran plain `make signoff` with an empty
+HOME: `SIGNOFF PASS acrux_das: 30 passed; not applicable: frozen, antenna,
+levels, faults`, the record check comparing all 22 figures with
+runs/signoff.csv, and the four-state checks, the scan shift and idle power
+passed; make exited 0. The record is runs/r23_enable_stop.rst. The figures below are
 r23's sign-off figures unless another source is named.
 
 | Target | Specification | Measured (r23) |
@@ -96,7 +101,7 @@ Open, and listed with their reasons:
 - The rule deck ran on 89 of the die's 442 windows in r23's sign-off, and
   no other seed was run on r23 (on r22L three draws covered 195 windows).
 - The RTL comparison holds scan_en and test_mode at 0 and rests 13 of its
-  34,981 compare points on random runs. SRAM timing, power and drop are
+  34,981 compare points on 20,000 random cycles. SRAM timing, power and drop are
   estimates, since the fakeram views are typical only and have no layout.
 - The stop bench has no result-port backpressure during a stop, no reset
   during a stop and no check of the irq pin; a clear with two beats waiting
