@@ -173,6 +173,11 @@ The records of r19 and r22 that report it on their databases ran it on
 the RTL, not on those databases' netlists. make xprop-final is its first
 run on a final netlist.
 
-Not run on r23: ``signoff run --release``, make repeat-check on the
-detailed route, ECO, leakage and final stages, and the rule deck under
-other seeds (the sign-off's own draw covered 89 of 442 windows).
+The rule deck ran again with ``signoff run --only drc --seed 2`` and
+``--seed 3``, each with its own output folder: each PASS, 0 markers, 89
+windows each. Identified by the centre of the cell boundary layer (100/0)
+in each window's GDS, rounded to 2 um (an own reading), the three draws
+covered 191 distinct windows of 442.
+
+Not run on r23: ``signoff run --release``, and make repeat-check on the
+detailed route, ECO, leakage and final stages.

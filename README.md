@@ -98,8 +98,11 @@ Open, and listed with their reasons:
 - The ECO's setup repair can stop on GRT-0703 in the incremental global
   route (P5). It was not met in r22 or r23, and the stage has no handling
   for it.
-- The rule deck ran on 89 of the die's 442 windows in r23's sign-off, and
-  no other seed was run on r23 (on r22L three draws covered 195 windows).
+- The rule deck runs on 89 of the die's 442 windows a draw. On r23 the
+  sign-off's own draw and `signoff run --only drc` with seeds 2 and 3 (each
+  PASS, 0 markers) covered 191 distinct windows (identified by the centre of
+  each window's cell boundary layer, an own reading), so 251 windows were
+  never checked.
 - The RTL comparison holds scan_en and test_mode at 0 and rests 13 of its
   34,981 compare points on 20,000 random cycles. SRAM timing, power and drop are
   estimates, since the fakeram views are typical only and have no layout.
