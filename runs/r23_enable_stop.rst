@@ -105,7 +105,7 @@ Setup WNS at SS / TT / FF (ps)   +6.1 / +118.9  +3.5 / +129.2
                                  / +178.6       / +192.5
 Hold WNS at SS / TT / FF (ps)    +25.7 / +19.5  +25.8 / +15.8
                                  / +11.9        / +9.4
-clk port-register mean, SS (ps)  324.7          328.2
+clk insertion mean, SS (ps)      324.7          328.2
 Port skew, worst corner (ps)     34.3           44.6 (SS)
 Clock-pin slew at TT (ps)        59.3           56.6
 Worst data transition (ps)       \-             291 (shift, SS)

@@ -33,7 +33,7 @@ r23's sign-off figures unless another source is named.
 | Port-register skew | within 46.9 ps of the mean | 44.6 ps SS, 30.9 ps TT, 22.3 ps FF |
 | Clock-pin slew at TT | at most 60 ps | 56.6 ps, 0 of 11,045 pins over |
 | Data transition | at most 320 ps | 0 pins over; worst 291 ps (shift mode, SS) |
-| clk insertion delay | \- | 328.2 / 250.0 / 205.5 ps at SS / TT / FF (mean of the port registers) |
+| clk insertion delay | \- | 328.2 / 250.0 / 205.5 ps at SS / TT / FF (mean over the registers) |
 | Throughput | at most 512 lane-cycles per head | 512 (256 cycles at 2 lanes) |
 | Size | about 50,000 cells | 62,810 cells without buffers and ties; 78,796 placed cells with scan, tree and repair (flow) |
 | Outline | die at most 41,000 um2, 1.6:1, long east-west | die 254.772 x 160.920 um (40,997.9 um2) |
@@ -134,7 +134,7 @@ r23's flow is release 1.1's with these changes (runs/r22_split_gate_tree.rst):
 - Synthesis clock gates are split by register cluster, and the trees are
   built on the root nets only; alignment stages that a whole subtree needs
   go ahead of its root once. Insertion delay at SS fell from 468.8 ps (r19)
-  to 328.2 ps (mean of the port registers).
+  to 328.2 ps (mean over the registers).
 - optimize_mirroring is gone from the place and tree stages, and `make
   repeat-check` passes on every stage it covers (r22, r22L; on r23 it was
   run on the place, tree and global-route stages).
