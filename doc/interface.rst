@@ -179,7 +179,9 @@ realigns at the next group.
 Clearing ENABLE stops the acceptance of new beats at once, and the work already
 accepted finishes. If a group is open at that point, it is closed as on a format
 error (without setting DESC_ERROR) once the beats already accepted have been
-written, so that BUSY can fall.
+written, so that BUSY can fall. If ENABLE is set again before those beats have
+been written, desc_ready stays 0 until they have, and the input is then
+unaligned as after any rise.
 
 =================
 3 Result Stream
