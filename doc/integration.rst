@@ -450,9 +450,13 @@ section 6.
 13 Open Items
 ================
 
-The sign-off of r23 passed. Its last line reads::
+The sign-off of r23 passed. The run that recorded its figures ended::
 
    SIGNOFF PASS acrux_das: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and ``make signoff`` on the same build, comparing those figures, ended::
+
+   SIGNOFF PASS acrux_das: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Nothing stands in its open-item list. The checks that had nothing to judge
 are listed below with the sign-off's reasons.
@@ -464,8 +468,8 @@ frozen       the configuration freezes nothing
 antenna      the kit has no antenna rules
 levels       no macro is a hardened block with a GDS and no netlist
 faults       no fault is listed for this run
-record       the run was made with --record, so its 20 figures were written,
-             not compared
+record       in the run made with --record, its 20 figures were written, not
+             compared; the later run compared 22 figures and passed
 ============ ==================================================================
 
 The project's own checks on r23 passed, as listed below.
@@ -494,12 +498,12 @@ Item                           Figure or reason                                 
 ============================== ===================================================== =====
 SRAM timing, power and drop    estimates: the fakeram views are typical only and     r23
                                have no layout
-Rule deck                      ran on 89 of the die's 442 windows (the sign-off's    r23
-                               sampling); 0 judged markers there, and 56,944
-                               markers in 16 rules that stock blocks also break
-                               are not judged
+Rule deck                      ran on 89 of the die's 442 windows a draw; three      r23
+                               draws (seeds 2 and 3 beside the sign-off's) covered
+                               191 distinct windows with 0 judged markers, and
+                               the markers of 16 rules that stock blocks also
+                               break are not judged
 RTL comparison                 scan_en and test_mode held at 0; 13 of 34,981         r23
-                               compare points rest on 64 random runs of 20,000
-                               cycles
+                               compare points rest on 20,000 random cycles
 Shift-mode timing model        none; the scan ports follow the budget of section 6   r23
 ============================== ===================================================== =====
