@@ -469,7 +469,7 @@ antenna      the kit has no antenna rules
 levels       no macro is a hardened block with a GDS and no netlist
 faults       no fault is listed for this run
 record       in the run made with --record, its 20 figures were written, not
-             compared; the later run compared 22 figures and passed
+             compared; in the later run it passed 22 of 22 items
 ============ ==================================================================
 
 The project's own checks on r23 passed, as listed below.

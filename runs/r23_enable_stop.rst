@@ -165,7 +165,7 @@ recipe's tool check, sign-off and own checks printed::
    SCAN PASS: 16 chains, 200 bits each, 930 shift cycles
    POWER busy 25.5874 mW, idle 3.1697 mW, ratio 12.39% (limit 15%)
 
-and make exited 0. Its record check compared all 22 figures with the
+and make exited 0. Its record check passed 22 of 22 items against the
 runs/signoff.csv that the --record run had written.
 
 Before this run, the four-state reset check had elaborated the RTL only.

@@ -21,7 +21,7 @@ the scan shift through all sixteen chains, idle power (12.39%) and make
 views-compare. The same clone, moved to commit 210ea1a (no stage input
 changed, so no stage ran again), then ran plain `make signoff` with an empty
 HOME: `SIGNOFF PASS acrux_das: 30 passed; not applicable: frozen, antenna,
-levels, faults`, the record check comparing all 22 figures with
+levels, faults`, the record check passing 22 of 22 items against
 runs/signoff.csv, and the four-state checks, the scan shift and idle power
 passed; make exited 0. The record is runs/r23_enable_stop.rst. The figures below are
 r23's sign-off figures unless another source is named.
